@@ -1,0 +1,184 @@
+Forth-FEC design plan
+=====================
+
+Forth-FEC is one flat level, ``forth_fec``, with about 50,000 instances and 18
+SRAM macros in ASAP7, clocked at 1.1 GHz. It stamps, protects and replays
+flits going east to the fiber, and corrects, checks and reorders flits coming
+west to the host. What the ports and registers do is given in the interface
+specification (doc/interface.rst). This page is the plan behind it: units,
+pipelines, memories, clocks, resets and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``tx_stamp``
+     - West input register, slot arbitration at flit boundaries, ``w_tx_ready``, sequence stamp and link header of data flits, build of control and initialization flits.
+   * - ``tx_crc``
+     - CRC-64 per beat in two stages (data tree, then state update). The CRC goes into beat 7.
+   * - ``tx_ecc``
+     - Parity accumulation per beat for the three codewords, CRC bytes included. The check symbols go into beat 7.
+   * - ``replay``
+     - Eight 256x128 macros. Row assembly, alternate-cycle write and read, bank and beat select.
+   * - ``tx_merge``
+     - East output. Fills a slot freed for a retry with the replayed flit. ``e_tx`` register.
+   * - ``window``
+     - Link initialization, ACK and NAK generation, retry bitmap and scheduler, go-back-N, replay timer, credits.
+   * - ``rx_syndrome``
+     - East input register. ``S0`` and ``S1`` per codeword, accumulated per beat.
+   * - ``rx_delay``
+     - Two 64x256 macros forming the one-flit delay, banked by cycle parity.
+   * - ``rx_locate``
+     - Error value and position per codeword, uncorrectable flag, link header patched from raw beat 7 and decoded early.
+   * - ``rx_correct``
+     - Byte-lane XOR on each beat leaving the delay.
+   * - ``rx_check``
+     - CRC-64 over the corrected beats, sequence class, control flit decode.
+   * - ``reorder``
+     - Eight 256x128 macros. Slot valid and filling bitmaps, in-order drain, cut-through select, ``w_rx`` register.
+   * - ``regs``
+     - Thresholds, status and error counters in ``core_clk``, core half of the ring handshake.
+   * - ``ring_node``
+     - Ring message handling and enumeration in ``ring_clk``, ring half of the handshake.
+   * - wrappers
+     - ``sram_256x128``, ``sram_64x256``, ``clock_gate``, ``sync_2ff``, ``reset_sync``.
+
+Every unit has ports ``clk`` and ``rst`` (active high, synchronous, from the
+reset fan-out register of that unit) and ``scan_en`` where it has clock
+gates. Datapath registers have no reset. Valid bits, counters and state
+machines do.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+All are in ``core_clk``. A pulse is high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``rx_ctrl_valid``
+     - ``rx_check``
+     - ``window``
+     - Pulse in the acceptance cycle of a control or initialization flit whose CRC passed.
+   * - ``rx_ctrl_type[3:0]``, ``rx_ctrl_goback``, ``rx_ctrl_seq[9:0]``, ``rx_ctrl_field2[9:0]``, ``rx_ctrl_field3[7:0]``
+     - ``rx_check``
+     - ``window``
+     - Its header fields, valid with ``rx_ctrl_valid``.
+   * - ``rx_expected[9:0]``
+     - ``reorder``
+     - ``window``
+     - The receiver's ``expected``.
+   * - ``rx_deliver``
+     - ``reorder``
+     - ``window``
+     - Pulse when a flit is delivered good and ``expected`` advances.
+   * - ``rx_dup``
+     - ``rx_check``
+     - ``window``
+     - Pulse when a duplicate data flit passes its CRC.
+   * - ``rx_nak_valid``, ``rx_nak_seq[9:0]``, ``rx_nak_count[7:0]``, ``rx_nak_goback``
+     - ``rx_check``
+     - ``window``
+     - Pulse with a NAK for the window to send.
+   * - ``rx_link_up``
+     - ``window``
+     - ``rx_check``
+     - Level. Data flits are dropped while it is low.
+   * - ``rx_rebase``, ``rx_rebase_seq[9:0]``
+     - ``window``
+     - ``rx_check``, ``reorder``
+     - Pulse. Set ``expected``, clear every slot and drop any flit being stored.
+   * - ``ctrl_valid``, ``ctrl_type[3:0]``, ``ctrl_goback``, ``ctrl_seq[9:0]``, ``ctrl_field2[9:0]``, ``ctrl_field3[7:0]``
+     - ``window``
+     - ``tx_stamp``
+     - A control or initialization flit to send, held until ``ctrl_taken``. The fields are copied in that cycle.
+   * - ``ctrl_taken``
+     - ``tx_stamp``
+     - ``window``
+     - Pulse when the control flit gets a slot.
+   * - ``retry_valid``, ``retry_seq[9:0]``
+     - ``window``
+     - ``tx_stamp``, ``replay``
+     - Registered. The oldest flit marked for retry whose last row is written, held until ``retry_taken``. When nothing else is marked, an accepted NAK's first flit appears here in the cycle after acceptance.
+   * - ``retry_taken``
+     - ``tx_stamp``
+     - ``window``, ``replay``
+     - Pulse when the retry gets a slot. The window clears its mark.
+   * - ``tx_allow``
+     - ``window``
+     - ``tx_stamp``
+     - Level. The link is up and flits outstanding are below the far end's depth, so a new flit may start.
+   * - ``tx_seq[9:0]``
+     - ``window``
+     - ``tx_stamp``
+     - ``next_seq``, the number for the next new flit.
+   * - ``tx_new_flit``
+     - ``tx_stamp``
+     - ``window``
+     - Pulse when beat 0 of a new data flit is accepted. ``next_seq`` advances.
+   * - ``replay_done``, ``replay_done_seq[9:0]``
+     - ``replay``
+     - ``window``
+     - Pulse when the last row of a data flit is written.
+   * - ``ev_corrected[1:0]``, ``ev_uncorrectable``, ``ev_crc_fail``
+     - receive units
+     - ``regs``
+     - Counter increments, once per flit.
+   * - ``ev_nak_sent``, ``ev_nak_received``, ``ev_retried``, ``ev_goback``, ``ev_link_init``
+     - ``window``
+     - ``regs``
+     - Counter increments.
+   * - ``st_link_up``, ``st_requesting``, ``st_answering``, ``st_far_depth[7:0]``
+     - ``window``
+     - ``regs``
+     - Status.
+   * - ``cfg_ack_coalesce[5:0]``, ``cfg_ack_timer[11:0]``, ``cfg_replay_timer[15:0]``, ``cfg_init_interval[11:0]``
+     - ``regs``
+     - ``window``
+     - Thresholds, already limited to their ranges.
+
+Pipelines
+---------
+
+Transmit, in cycles after a beat is presented at ``w_tx``: input register (1),
+stamp and CRC data tree (2), CRC state and insert (3), ECC tree (4), ECC state
+and insert (5), merge into the ``e_tx`` register (6). Two cycles of the bound
+of 8 are left for wire flight across the die.
+
+Receive, in cycles after a beat is presented at ``e_rx``: input register (1),
+which also writes the delay macro; read 11 cycles later (12, odd distance);
+read data corrected into a register (14); CRC data tree (15); CRC state,
+compare and output select into the ``w_rx`` register (17, with one spare
+stage at 16). Beat 7 is in the input register in cycle 8, its syndromes are
+complete in cycle 10, the error locations in cycle 12, and the patched header
+is classified in cycle 13, when beat 0 leaves the macro.
+
+Retry, after the acceptance cycle: the window registers ``retry_valid`` (1),
+``tx_stamp`` grants the slot and ``replay`` registers the row address (2), the
+first row is read (3), and bank and beat select and the merge load the ``e_tx``
+register, which presents the first retried beat in cycle 4.
+
+Memories
+--------
+
+Replay and reorder buffers each hold 128 flits as 512 rows of 512 bits. Row
+``4 * slot + j`` holds beats ``2j`` and ``2j+1``. The bank is row bit 8 (slot
+bit 6) and each bank is four macros side by side, bits 0 to 127 in the first.
+The macro address is row bits 7:0. The even beat waits one cycle so that a row
+is written in one cycle. A read returns two beats and the second waits one
+cycle.
+
+The receive delay writes the beat received in cycle ``t`` to 64x256 macro
+``t % 2`` at address ``(t / 2) % 64``. The delay is odd, so each macro writes in
+one cycle and reads in the next, whatever the gaps in ``e_rx_valid``.
+
+Every macro sits behind its wrapper, and chip enable is low when idle. Read
+data is used only in the cycle after its read.
