@@ -214,6 +214,9 @@ Link header
      - NAK count, 0 for an ACK alone
      - 0
 
+A control flit carries a NAK when ``goback`` is set or field3 is not zero. A
+go-back-N NAK has field3 of at least 1, which is otherwise ignored.
+
 Type 0 is an idle flit. Other types and every bit not listed are zero when sent
 and ignored when received. A flit of an unknown type is dropped.
 
@@ -301,7 +304,8 @@ Credits
 
 The block grants credits with ``w_crd_valid`` and ``w_crd_flits``. After
 ``w_link_up`` rises it grants the far end's ``REORDER_DEPTH`` in full, within
-eight cycles. After that, each ACK from the far end that releases ``k`` flits
+eight cycles, or 128 if the far end announced more, since the replay buffer
+holds 128 flits. After that, each ACK from the far end that releases ``k`` flits
 from the replay buffer grants ``k``. Flits outstanding at the far end therefore
 never exceed its reorder depth.
 
@@ -498,7 +502,7 @@ carries the sender's ``next_seq`` and ``REORDER_DEPTH``.
    * - Request received
      - Set ``expected`` from it, note its depth, empty the replay and reorder buffers, and start answering: send an answer every ``INIT_INTERVAL`` cycles until a confirmation arrives.
    * - Answer received
-     - Set ``expected`` from it and note its depth. Stop requesting. Send one confirmation.
+     - While requesting: set ``expected`` from it, note its depth and stop requesting. In every state: send one confirmation.
    * - Confirmation received
      - Stop answering.
 
@@ -675,7 +679,7 @@ before it reaches the units.
      - Minimum length
      - Ports stopped
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles and 3 ``ring_clk`` cycles
+     - 4 ``core_clk`` cycles and 5 ``ring_clk`` cycles
      - 4 ``core_clk`` cycles after the pin falls
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 4 ``core_clk`` cycles

@@ -128,6 +128,18 @@ All are in ``core_clk``. A pulse is high for one cycle.
      - ``replay``
      - ``window``
      - Pulse when the last row of a data flit is written.
+   * - ``access_req``, ``access_write``, ``access_index[5:0]``, ``access_wdata[15:0]``
+     - ``ring_node``
+     - ``regs``
+     - Four-phase request in ``ring_clk`` with held data, synchronized in ``regs``.
+   * - ``access_ack``, ``access_rdata[15:0]``
+     - ``regs``
+     - ``ring_node``
+     - Acknowledge in ``core_clk`` with held read data, synchronized in ``ring_node``.
+   * - ``core_rst_ring``, ``ring_rst_core``
+     - top
+     - ``ring_node``, ``regs``
+     - Each reset synchronized into the other clock, to clear that side's half of the handshake.
    * - ``ev_corrected[1:0]``, ``ev_uncorrectable``, ``ev_crc_fail``
      - receive units
      - ``regs``

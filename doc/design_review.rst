@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and later by a second reading of the plan against
+the requirements. Each finding below gives the failing case, its severity, the
+fix now in the specification and the test or run that covers it. Bench runs
+are named by their ``+test=`` argument. R12 to R16 come from the second
+reading, in which nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - blocking
+     - The delay macro was chosen by beat index. Flit A in cycles 0 to 7, one idle cycle, flit B from cycle 9: with a delay of 11, macro 0 must read A0, A2 and A4 while writing B2, B4 and B6, and the macros are single-port.
+     - The macro is chosen by a free-running cycle-parity bit and the address follows the cycle count. The delay is odd. Valid and start of flit travel in flops beside it.
+     - ``gaps`` (random one- and three-cycle gaps, checked beat for beat); assertion in ``rx_delay``.
+   * - R2
+     - blocking
+     - The link header is in beat 7 and was decoded after correction, later than beat 0 reaches ``w_rx``. An ACK flit, or the flit after a lost one, was cut through to the host.
+     - The header is decoded from the raw beat 7 at the input and patched with the located errors before beat 0 leaves the delay.
+     - ``errors`` (corrected header symbol, latency within 18); every run checks that only data flits reach ``w_rx``; ``loss``.
+   * - R3
+     - blocking
+     - The merge ranked retries first but had nowhere to hold a new flit already in the pipeline, so a retry collided with it and the lost flit was NAKed again.
+     - A retry takes a slot freed at ``w_tx`` and the replay read is timed to fill it. The retry bound applies to an empty transmit pipeline.
+     - ``naks`` (NAKs at every beat offset under saturated traffic); ``workload`` (``retry_latency_cycles``); assertion in ``tx_merge``.
+   * - R4
+     - serious
+     - The CRC verdict on flit ``s`` comes after ``s+1`` has been steered to cut-through. If ``s`` fails, ``s+1`` reaches the host ahead of the retried ``s`` and was never stored.
+     - Every data flit is also written to its reorder slot. A flit that follows a CRC failure ends with ``w_rx_bad`` and drains after the retry.
+     - ``errors`` (``s`` uncorrectable, ``s+1`` clean).
+   * - R5
+     - blocking
+     - A flit with two bad symbols whose sequence field reads that of a stored, valid slot was written over it, and the drain delivered the wrong payload as good. A failed resend of a stored flit did the same.
+     - A slot is written only while it is neither valid nor being filled. Otherwise the flit is dropped.
+     - ``errors`` (aliasing header, failed resend); pipeline protocol model.
+   * - R6
+     - blocking
+     - A core reset at one end restarted its sequences at 0 while the far end still expected an old sequence, and go-back-N asked for flits that were never held.
+     - Link initialization flits carry the next sequence and the reorder depth. A block out of reset holds ``w_tx_ready`` and ``w_link_up`` low and drops data until the exchange completes.
+     - ``reset`` (core reset alone in mid-traffic, recovery in order); message protocol model.
+   * - R7
+     - serious
+     - Slot indexing by sequence modulo depth aliases at the 10-bit wrap for depths that do not divide 1024. Depth 64 caps throughput at about 238 Gb/s over 50 m.
+     - Slots are indexed by sequence modulo 128, which divides 1024. The depth stays between 90 and 128. The workload models the 50 m round trip.
+     - ``workload`` (``tx_gbps``, ``rx_gbps``); ``wrap`` (sequence wrap with a gap open).
+   * - R8
+     - serious
+     - With a toggle handshake between ``ring_clk`` and ``core_clk``, a core reset alone lost a ring write, and a ring reset alone made the core perform a request that nobody sent.
+     - A four-phase handshake idles at zero. Each reset is synchronized into the other domain to clear its half. The ring node answers ``NOT_READY`` during core reset.
+     - ``ring`` and ``reset`` (resets at each cycle of a ring access, at minimum length).
+   * - R9
+     - serious
+     - Registers behind a clock gate that never opened during reset kept stale values, and beats accepted between the reset pin and the internal reset were lost mid-flit.
+     - Each unit's reset is ORed into every clock-gate enable of registers with a reset value. The specification gives the port stop delay and the fate of a flit in progress.
+     - ``reset`` (reset in mid-flit, first access in the cycle after reset); four-state simulation after reset.
+   * - R10
+     - minor
+     - One control flit in eleven slots leaves exactly 256.0 Gb/s, and rounding fails the goal.
+     - Control flits are budgeted at one in sixteen slots or fewer.
+     - ``workload`` (``tx_gbps``, ``rx_gbps``).
+   * - R11
+     - serious
+     - The cell ceiling of 100,000 would let a netlist three times the planned size pass.
+     - No change to the ceiling, which guards against a runaway netlist. The size is held by the sizing rule and the count at first synthesis.
+     - Cell count at each run in the run table.
+   * - R12
+     - serious
+     - Flit N-1 drains while N leaves the delay, so N is only stored. The drain ends before N's verdict, and N+1 is cut through because no slot is valid yet. The host gets N+1 before N.
+     - A flit is cut through only if its predecessor has been delivered or is itself being cut through, and no slot is valid or being filled.
+     - ``drain``; pipeline protocol model.
+   * - R13
+     - serious
+     - Retries always beat control flits at the merge. After a fiber dropout both ends replay everything, the replay timer expires again before the replay ends, and no ACK is ever sent.
+     - A control flit that has waited behind one retried flit goes before the next.
+     - ``dropout``; message protocol model.
+   * - R14
+     - blocking
+     - With one initialization flit type, repeats of a request that arrive after the exchange empty a replay buffer that already holds new data, and an answer that is itself a request is answered forever.
+     - Request, answer and confirmation flits. Only a request empties buffers. The answering end sends no data until confirmed.
+     - ``init`` (lost answer, lost confirmation, late requests); message protocol model.
+   * - R15
+     - serious
+     - A gap inside a flit at ``e_rx`` lets beats leave the delay before their correction and header class are known.
+     - A flit's eight beats are consecutive at ``w_tx``, ``e_tx`` and ``e_rx``. The receiver discards a flit whose beats are not consecutive.
+     - ``gaps`` (a flit cut short at ``e_rx``).
+   * - R16
+     - serious
+     - The fate of the host's unspent credits at re-initialization was open, so the host could overrun the reorder depth or lose credits at each re-initialization.
+     - Credits are void when ``w_link_up`` falls, and the full depth is granted afresh after it rises.
+     - ``init`` and ``reset`` (credit accounting across re-initialization).
