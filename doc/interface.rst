@@ -197,7 +197,7 @@ Link header
      - goback
      - 0
      - 1 when the NAK asks for go-back-N
-     - 0
+     - answer: 1 when its sender is still requesting
    * - 17:8
      - seq
      - sequence number
@@ -212,7 +212,7 @@ Link header
      - field3
      - 0
      - NAK count, 0 for an ACK alone
-     - 0
+     - initialization epoch (request, answer), 0 (confirmation)
 
 A control flit carries a NAK when ``goback`` is set or field3 is not zero. A
 go-back-N NAK has field3 of at least 1, which is otherwise ignored.
@@ -430,7 +430,8 @@ A flit is cut through only when all of these hold at its header decode:
   still waits for its verdict as delivered good;
 * its predecessor has been delivered to ``w_rx`` or is itself being cut
   through;
-* the drain is idle and no slot is valid or being filled.
+* the drain is idle and no slot is valid or being filled by a flit that is
+  not itself being cut through.
 
 A flit that is only stored is delivered by the drain after it. A flit cut
 through behind one whose CRC then fails ends with ``w_rx_bad``. If its own CRC
@@ -490,7 +491,11 @@ Link initialization
 ~~~~~~~~~~~~~~~~~~~
 
 Initialization uses three flit types: request, answer and confirmation. Each
-carries the sender's ``next_seq`` and ``REORDER_DEPTH``.
+carries the sender's ``next_seq`` and ``REORDER_DEPTH``. A request carries in
+field3 the sender's initialization epoch, an 8-bit count with no reset that
+advances by one at the end of every core reset. An answer carries in field3 the
+epoch of the request that it answers, and has ``goback`` set when its sender is
+itself still requesting.
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +505,9 @@ carries the sender's ``next_seq`` and ``REORDER_DEPTH``.
    * - Core reset ends
      - Start requesting: send a request every ``INIT_INTERVAL`` cycles (64 after reset).
    * - Request received
-     - Set ``expected`` from it, note its depth, empty the replay and reorder buffers, and start answering: send an answer every ``INIT_INTERVAL`` cycles until a confirmation arrives.
+     - Set ``expected`` from it, note its depth and epoch, empty the replay and reorder buffers, and start answering: send an answer every ``INIT_INTERVAL`` cycles until a confirmation arrives.
    * - Answer received
-     - While requesting: set ``expected`` from it, note its depth and stop requesting. In every state: send one confirmation.
+     - While requesting, and only if its field3 equals the own epoch: set ``expected`` from it, note its depth and stop requesting. If its ``goback`` is set, also start answering, but send no answer until a request arrives. Send one confirmation, unless requesting and the epoch differs, in which case the answer is ignored.
    * - Confirmation received
      - Stop answering.
 
@@ -514,6 +519,12 @@ The confirmation follows the sender's last request on the fiber, so a request
 that arrives after a confirmation is always a new reset of the far end. When
 both ends reset together, each requests and answers, and the link comes up
 when both have been confirmed.
+
+The epoch keeps an answer to a request from before a core reset from
+completing the exchange after it. The ``goback`` bit of an answer covers a
+request lost at power-on. Without it, the end whose request got through could
+come up and send data that the other end's late request would then empty
+from its replay buffer.
 
 Registers
 ---------

@@ -107,7 +107,7 @@ All are in ``core_clk``. A pulse is high for one cycle.
    * - ``retry_valid``, ``retry_seq[9:0]``
      - ``window``
      - ``tx_stamp``, ``replay``
-     - Registered. The oldest flit marked for retry whose last row is written, held until ``retry_taken``. When nothing else is marked, an accepted NAK's first flit appears here in the cycle after acceptance.
+     - Registered. The oldest flit marked for retry whose last row is written, held until ``retry_taken``. When nothing else is marked, an accepted NAK's first flit appears here in the cycle after acceptance. An ACK that releases the presented flit withdraws it from the next cycle. A retry taken in the ACK's own cycle completes.
    * - ``retry_taken``
      - ``tx_stamp``
      - ``window``, ``replay``

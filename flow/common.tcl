@@ -1,0 +1,58 @@
+# Flow helpers
+
+set_thread_count $::env(FLOW_THREADS)
+set out_dir $::env(FLOW_OUT)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc read_views {} {
+  read_lef $::env(FLOW_TECH_LEF)
+  foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] { read_lef $lef }
+  read_timing_views
+}
+
+# Read the standard cells first so that ps and fF are the session's units.
+proc read_timing_views {} {
+  suppress_message STA 1212
+  foreach lib [concat $::env(FLOW_SS_LIBS) $::env(FLOW_MACRO_LIBS)] { read_liberty $lib }
+}
+
+proc load_stage {name} {
+  read_db $::out_dir/$name.odb
+  read_timing_views
+}
+
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The platform leaves M8 and M9 without resistance, which stops grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_wire_rc -clock -layer M5
+}
+
+# Fail on an unconstrained endpoint, a missing clock or a loop.
+proc check_constraints {} {
+  set problems [sta::check_timing_cmd 0 1 1 1 1 1 1]
+  foreach problem $problems {
+    puts "constraint problem: [lindex $problem 0]"
+    foreach item [lrange $problem 1 20] { puts "  $item" }
+  }
+  if {[llength $problems]} { error "constraints are incomplete" }
+  puts "constraints: check_setup clean"
+}
+
+proc report_stage {name} {
+  set report_dir $::out_dir/reports
+  file mkdir $report_dir
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/${name}_worst_paths.txt
+  report_tns -digits 1 > $report_dir/${name}_timing.txt
+  report_wns -digits 1 >> $report_dir/${name}_timing.txt
+  report_worst_slack -max -digits 1 >> $report_dir/${name}_timing.txt
+  sta::redirect_file_append_begin $report_dir/${name}_timing.txt
+  report_design_area
+  sta::redirect_file_end
+  puts "$name: [exec cat $report_dir/${name}_timing.txt]"
+}
+
+proc save_stage {name} {
+  write_db $::out_dir/$name.odb
+}

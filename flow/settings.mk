@@ -1,0 +1,52 @@
+# Flow settings
+
+# platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export FLOW_MACROS := fakeram_256x128 fakeram7_64x256
+export FLOW_WITHDRAWN := fakeram7_256x256
+
+# libraries, RVT first, slow corner
+FLOW_VTS := RVT LVT
+FLOW_LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+lib_version = $(if $(filter INVBUF,$(1)),220122,$(if $(filter SEQ,$(1)),220123,211120))
+export FLOW_SS_LIBS := $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),build/lib/asap7sc7p5t_$(group)_$(vt)_SS_nldm_$(call lib_version,$(group)).lib))
+export FLOW_MACRO_LIBS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lib)
+export FLOW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lef)
+
+# synthesis
+export FLOW_TOP := forth_fec
+export FLOW_CLOCK_PS := 909
+export FLOW_FLOP := DFFHQNx1_ASAP7_75t_R
+export FLOW_SCAN_FLOP := SDFHx1_ASAP7_75t_R
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DFFASR* DHL* DLL*
+export FLOW_TIE_HI := TIEHIx1_ASAP7_75t_R H
+export FLOW_TIE_LO := TIELOx1_ASAP7_75t_R L
+
+# floorplan
+export FLOW_UTILIZATION := 0.53
+export FLOW_ASPECT := 1.5
+export FLOW_CORE_MARGIN := 4.32
+export FLOW_SITE := asap7sc7p5t
+export FLOW_TAP_CELL := TAPCELL_ASAP7_75t_R
+export FLOW_TAP_DISTANCE := 25
+
+# macro placement
+export FLOW_CHANNEL_MIN := 20
+export FLOW_MACRO_GAP := 10
+export FLOW_MACRO_HALO := 2
+
+# pins
+export FLOW_PIN_LAYERS_WE := M4 M6
+export FLOW_PIN_LAYERS_NS := M5
+
+# scan
+export FLOW_CORE_CHAINS := 8
+
+# placement
+export FLOW_DENSITY := 0.62
+export FLOW_MAX_UTILIZATION := 0.70
+export FLOW_THREADS := 4
+export FLOW_MIN_LAYER := M2
+export FLOW_MAX_LAYER := M7
