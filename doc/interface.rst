@@ -279,9 +279,10 @@ For each codeword the receiver computes ``S0`` and ``S1``:
      - 0
      - Uncorrectable.
 
-A correctable codeword is corrected, whatever the CRC then says. A flit with an
-uncorrectable codeword is passed on uncorrected and, with a failed CRC, counted
-as uncorrectable. The CRC decides whether a flit is good.
+A correctable codeword is corrected, and counted in ``CNT_CORRECTED``, whatever
+the CRC then says and even when another codeword of the flit is uncorrectable.
+A flit with an uncorrectable codeword is passed on uncorrected and, with a
+failed CRC, counted as uncorrectable. The CRC decides whether a flit is good.
 
 Transfers
 ---------
@@ -372,6 +373,10 @@ The retry bound holds when no flit is part way through ``w_tx`` or the
 transmit pipeline. Otherwise the retried flit takes the next slot freed at
 ``w_tx``, as described under the link rules.
 
+The receive bound holds for flits that are cut through. After a gap the drain
+delivers stored flits at line rate, and cut-through resumes once the reorder
+buffer is empty.
+
 Link rules
 ----------
 
@@ -445,7 +450,8 @@ receiver sends:
 
 * an ACK after every ``ACK_COALESCE`` flits delivered good (16 after reset),
   and when flits have been delivered and not acknowledged for ``ACK_TIMER``
-  cycles (256 after reset), and soon after a duplicate;
+  cycles (256 after reset) counted from the oldest unacknowledged delivery,
+  and soon after a duplicate;
 * a NAK of the range from ``expected`` up to an ahead flit that passed its CRC,
   once for each range, so a gap is reported once;
 * a NAK of one flit for an expected flit whose CRC failed;
@@ -505,9 +511,9 @@ itself still requesting.
    * - Core reset ends
      - Start requesting: send a request every ``INIT_INTERVAL`` cycles (64 after reset).
    * - Request received
-     - Set ``expected`` from it, note its depth and epoch, empty the replay and reorder buffers, and start answering: send an answer every ``INIT_INTERVAL`` cycles until a confirmation arrives.
+     - Set ``expected`` from it, note its depth and epoch, empty the replay and reorder buffers, and start answering: answer it in the next free slot, then every ``INIT_INTERVAL`` cycles until a confirmation arrives.
    * - Answer received
-     - While requesting, and only if its field3 equals the own epoch: set ``expected`` from it, note its depth and stop requesting. If its ``goback`` is set, also start answering, but send no answer until a request arrives. Send one confirmation, unless requesting and the epoch differs, in which case the answer is ignored.
+     - While requesting, and only if its field3 equals the own epoch: set ``expected`` from it, note its depth and stop requesting. If its ``goback`` is set and the block is not answering yet, also start answering, but send no answer until a request arrives. If it is answering already, it goes on answering. Send one confirmation, unless requesting and the epoch differs, in which case the answer is ignored.
    * - Confirmation received
      - Stop answering.
 
@@ -580,7 +586,7 @@ are acknowledged and ignored.
      - ``CNT_UNCORRECTABLE``
      - RO
      - 0
-     - Flits with an uncorrectable codeword.
+     - Flits with an uncorrectable codeword and a failed CRC.
    * - 0x12
      - ``CNT_CRC_FAIL``
      - RO
@@ -612,8 +618,9 @@ are acknowledged and ignored.
      - 0
      - Link initializations completed.
 
-A write outside the ranges given is stored as written and the block uses the
-nearest value in range. Reads of an unlisted index return 0.
+Only the bits listed are stored, and the others read 0. A value outside the
+range given is stored as written and the block uses the nearest value in
+range. Reads of an unlisted index return 0.
 
 Register ring
 -------------
@@ -703,12 +710,15 @@ short and dropped by its receiver. Beats accepted at ``w_tx`` before the stop
 are lost with the host's credits. The ring node answers accesses to core
 registers with ``NOT_READY`` and still forwards messages and answers ``ID``.
 The ports start again 4 ``core_clk`` cycles after the pin rises, and the link
-initializes.
+initializes. Core register accesses can still be answered ``NOT_READY`` for up
+to 3 ``ring_clk`` cycles after the pin rises.
 
 While ``ring_rst_n`` is in effect, ``r_out_valid`` is low and ``r_in`` is
 ignored. The node forgets its address and any access in progress. A core
 register write already performed stays performed, and none is performed
-without a request. The core side of the link is not affected.
+without a request. The core side of the link is not affected. The node
+hears ``r_in`` again from the fourth ``ring_clk`` rising edge after the pin
+rises.
 
 Both resets together act as each alone. Either can start or end in any cycle
 of a ring access.

@@ -71,7 +71,7 @@ All are in ``core_clk``. A pulse is high for one cycle.
    * - ``rx_ctrl_type[3:0]``, ``rx_ctrl_goback``, ``rx_ctrl_seq[9:0]``, ``rx_ctrl_field2[9:0]``, ``rx_ctrl_field3[7:0]``
      - ``rx_check``
      - ``window``
-     - Its header fields, valid with ``rx_ctrl_valid``.
+     - Its header fields, from registers. They hold the flit's fields from at least two cycles before ``rx_ctrl_valid`` through its cycle, so the window can look them up a cycle ahead of acceptance.
    * - ``rx_expected[9:0]``
      - ``reorder``
      - ``window``

@@ -186,6 +186,13 @@ module forth_fec_tb;
   int etx_epoch_cycle = 0;
   flit_t etx_by_seq [int];
   int etx_resent = 0;
+  int etx_resent_run = 0;
+  int etx_last_ack = -1;
+  int w_last_seq = -1;
+  int ack_coalesce_now = 16;
+  int ack_pending_since = -1;
+  int ack_wait_max = 0;
+  int etx_resent_run_max = 0;
   int etx_last_valid = -1000;
   int etx_resent_seq [$];
   int etx_resent_cycle [$];
@@ -251,6 +258,7 @@ module forth_fec_tb;
   // Credits and link state
   task automatic watch_credits();
     if (core_zone && !core_rst_n) begin
+      ack_coalesce_now = 16;
       host_credits = 0;
       if (link_seen) begin
         link_seen = 0;
@@ -263,6 +271,8 @@ module forth_fec_tb;
       return;
     end
     if (w_link_up && !link_seen) begin
+      etx_last_ack = -1;
+      w_last_seq = -1;
       up_cycle = cycle;
       grant_since_up = 0;
       link_rises++;
@@ -290,6 +300,24 @@ module forth_fec_tb;
     if (w_link_up && cycle == up_cycle + 8 && grant_since_up != DEPTH)
       fail($sformatf("%0d credits granted in the 8 cycles after w_link_up rose, expected %0d",
                      grant_since_up, DEPTH));
+  endtask
+
+  // An ACK leaves soon after ACK_COALESCE deliveries
+  task automatic watch_ack_due();
+    int pending = (w_last_seq - etx_last_ack) & 1023;
+    if (!link_seen || core_zone || etx_last_ack < 0 || w_last_seq < 0 || pending >= 512 ||
+        pending < ack_coalesce_now) begin
+      ack_pending_since = -1;
+    end else if (ack_pending_since < 0) begin
+      ack_pending_since = cycle;
+    end else if (cycle - ack_pending_since > ack_wait_max) begin
+      ack_wait_max = cycle - ack_pending_since;
+    end
+    if (ack_pending_since >= 0 && cycle - ack_pending_since > 40) begin
+      fail($sformatf("no ACK at e_tx 40 cycles after %0d flits were delivered unacknowledged", pending));
+      ack_pending_since = -1;
+      etx_last_ack = w_last_seq;
+    end
   endtask
 
   // Host transmit driver
@@ -399,6 +427,7 @@ module forth_fec_tb;
       if (latency > 18) fail($sformatf("flit seq %0d with a corrected header took %0d cycles", h.seq, latency));
     end
     w_last = index;
+    w_last_seq = h.seq;
     if (wrx_time[0] > w_epoch_cycle) w_epoch = 0;
     w_good++;
     fe.clean_of_index.delete(index - 200);
@@ -468,6 +497,8 @@ module forth_fec_tb;
           if (!etx_by_seq.exists(h.seq) || etx_by_seq[h.seq] != etx_flit)
             fail($sformatf("resent flit seq %0d differs from its first copy", h.seq));
           etx_resent++;
+          etx_resent_run++;
+          if (etx_resent_run > etx_resent_run_max) etx_resent_run_max = etx_resent_run;
           etx_resent_seq.push_back(h.seq);
           etx_resent_cycle.push_back(etx_time[0]);
           if (probe_accept > 0 && retry_latency < 0 && h.seq == probe_seq && etx_time[0] > probe_accept)
@@ -477,6 +508,8 @@ module forth_fec_tb;
       T_CTRL, T_IDLE, T_REQ, T_ANS, T_CFM: begin
         if (!payload_zero(etx_flit)) fail($sformatf("e_tx flit of type %0d with a payload", h.ftype));
         if (h.ftype == T_CTRL) begin
+          etx_resent_run = 0;
+          etx_last_ack = h.seq;
           etx_ack_seq.push_back(h.seq);
           etx_ack_cycle.push_back(etx_time[0]);
         end
@@ -586,6 +619,7 @@ module forth_fec_tb;
       watch_credits();
       watch_w_rx();
       watch_e_tx();
+      watch_ack_due();
       d2f.pop(cycle, in_valid, in_sof, in_data);
       fe.step(cycle, in_valid, in_sof, in_data, out_valid, out_sof, out_data);
       f2d.push(cycle, out_valid, out_sof, out_data);
@@ -689,7 +723,11 @@ module forth_fec_tb;
 
   task automatic ring_write(int index, int value);
     int op, data;
+    int coalesce = ((value & 63) == 0) ? 1 : (value & 63);
+    // the block may take the new value before the answer comes back
+    if (index == R_ACK_COALESCE && coalesce > ack_coalesce_now) ack_coalesce_now = coalesce;
     ring_access(OP_WRITE, index, value, op, data);
+    if (index == R_ACK_COALESCE && op == OP_WRITE_ACK) ack_coalesce_now = coalesce;
     if (op != OP_WRITE_ACK) fail($sformatf("ring write of 0x%02h answered with opcode %0d", index, op));
   endtask
 
@@ -826,6 +864,8 @@ module forth_fec_tb;
     wait_cycles(1200);
     if (w_link_up && host_credits != DEPTH)
       fail($sformatf("host holds %0d credits with nothing outstanding, expected %0d", host_credits, DEPTH));
+    note($sformatf("longest wait for a due ACK %0d cycles, most resent flits between two control flits %0d",
+                   ack_wait_max, etx_resent_run_max));
     note($sformatf("far end: %0d resent, %0d timeouts, %0d NAKs sent, %0d NAKs received, %0d duplicates, %0d CRC failures, %0d dropped while down",
                    fe.retried, fe.gobacks, fe.naks_sent, fe.naks_received, fe.duplicates, fe.crc_failures,
                    fe.dropped_link_down));
@@ -1227,7 +1267,8 @@ module forth_fec_tb;
     d2f.drop_from = f2d.drop_from;
     d2f.drop_to = f2d.drop_to;
     wait_cycles(12000);
-    note($sformatf("far end timeouts %0d, block resent %0d flits", fe.gobacks, etx_resent));
+    note($sformatf("far end timeouts %0d, block resent %0d flits, at most %0d between two control flits", fe.gobacks,
+                   etx_resent, etx_resent_run_max));
     if (link_falls != 0) fail("link went down after the dropout");
     drain_and_check();
   endtask
