@@ -409,7 +409,7 @@ gives its class:
      - ``0 < d < REORDER_DEPTH``
      - Stored. A gap before it is reported by NAK.
    * - duplicate
-     - ``d >= 1024 - 128``
+     - ``d >= 1024 - 128`` (128 is the replay depth)
      - Dropped. An ACK is sent soon.
    * - beyond
      - otherwise
@@ -432,7 +432,8 @@ advances ``expected``.
 A flit is cut through only when all of these hold at its header decode:
 
 * it is of class expected, counting a flit that is being cut through and
-  still waits for its verdict as delivered good;
+  still waits for its verdict as delivered good, unless a flit ahead of it
+  has already failed its CRC;
 * its predecessor has been delivered to ``w_rx`` or is itself being cut
   through;
 * the drain is idle and no slot is valid or being filled by a flit that is
@@ -455,7 +456,10 @@ receiver sends:
 * a NAK of the range from ``expected`` up to an ahead flit that passed its CRC,
   once for each range, so a gap is reported once;
 * a NAK of one flit for an expected flit whose CRC failed;
-* a go-back-N NAK (``goback`` set, field2 = ``expected``) for a beyond flit.
+* a go-back-N NAK (``goback`` set, field2 = ``expected``) for a beyond flit,
+  once for each value of ``expected``.
+
+A duplicate or beyond flit is acted on only when its CRC passed.
 
 A pending NAK that has not been sent yet is merged with a new one into the
 range that covers both.
@@ -581,17 +585,17 @@ are acknowledged and ignored.
      - ``CNT_CORRECTED``
      - RO
      - 0
-     - Symbols corrected.
+     - Symbols corrected, in every flit received whole, idle flits included.
    * - 0x11
      - ``CNT_UNCORRECTABLE``
      - RO
      - 0
-     - Flits with an uncorrectable codeword and a failed CRC.
+     - Flits of any type with an uncorrectable codeword and a failed CRC.
    * - 0x12
      - ``CNT_CRC_FAIL``
      - RO
      - 0
-     - Data flits whose CRC failed.
+     - Data flits whose CRC failed, whatever the link state.
    * - 0x13
      - ``CNT_NAK_SENT``
      - RO

@@ -91,11 +91,11 @@ All are in ``core_clk``. A pulse is high for one cycle.
    * - ``rx_link_up``
      - ``window``
      - ``rx_check``
-     - Level. Data flits are dropped while it is low.
+     - Level. Data flits are dropped while it is low. Control and initialization flits still reach the window, which drops control flits while the link is down.
    * - ``rx_rebase``, ``rx_rebase_seq[9:0]``
      - ``window``
      - ``rx_check``, ``reorder``
-     - Pulse. Set ``expected``, clear every slot and drop any flit being stored.
+     - Pulse. Set ``expected``, clear every slot and drop any flit being stored. A flit already started on ``w_rx`` completes with its own verdict but does not advance ``expected``. NAK and duplicate outcomes of flits classified before the rebase are dropped.
    * - ``ctrl_valid``, ``ctrl_type[3:0]``, ``ctrl_goback``, ``ctrl_seq[9:0]``, ``ctrl_field2[9:0]``, ``ctrl_field3[7:0]``
      - ``window``
      - ``tx_stamp``
@@ -111,7 +111,7 @@ All are in ``core_clk``. A pulse is high for one cycle.
    * - ``retry_taken``
      - ``tx_stamp``
      - ``window``, ``replay``
-     - Pulse when the retry gets a slot. The window clears its mark.
+     - Pulse when the retry gets a slot, combinational in the grant cycle (it depends on ``w_tx_valid``). The window registers it before use.
    * - ``tx_allow``
      - ``window``
      - ``tx_stamp``
@@ -123,7 +123,7 @@ All are in ``core_clk``. A pulse is high for one cycle.
    * - ``tx_new_flit``
      - ``tx_stamp``
      - ``window``
-     - Pulse when beat 0 of a new data flit is accepted. ``next_seq`` advances.
+     - Pulse in the cycle after beat 0 of a new data flit is accepted. ``tx_seq`` is sampled in the acceptance cycle, and ``next_seq`` then advances.
    * - ``replay_done``, ``replay_done_seq[9:0]``
      - ``replay``
      - ``window``
@@ -186,7 +186,9 @@ Replay and reorder buffers each hold 128 flits as 512 rows of 512 bits. Row
 bit 6) and each bank is four macros side by side, bits 0 to 127 in the first.
 The macro address is row bits 7:0. The even beat waits one cycle so that a row
 is written in one cycle. A read returns two beats and the second waits one
-cycle.
+cycle. In the replay buffer both beats of a row are staged and the row is
+written in the cycle after its odd beat, because a write in the odd beat's own
+cycle would collide with the first read of a retry placed behind that flit.
 
 The receive delay writes the beat received in cycle ``t`` to 64x256 macro
 ``t % 2`` at address ``(t / 2) % 64``. The delay is odd, so each macro writes in

@@ -29,6 +29,13 @@ module reorder #(
   output logic [255:0] w_rx_data
 );
 
+  // hold the checks off until the first reset, since the state is arbitrary before it
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) checks_live <= 1'b1;
+  end
+
   // Slot state
 
   logic [127:0] slot_valid;
@@ -77,7 +84,7 @@ module reorder #(
   end
 
   always @(posedge clk) begin
-    if (!rst && dec_valid[2]) assert (chk_valid && chk_beat == 3'd0);
+    if (!rst && checks_live && dec_valid[2]) assert (chk_valid && chk_beat == 3'd0);
   end
 
   // Flit at the check output
@@ -219,7 +226,7 @@ module reorder #(
   end
 
   always @(posedge clk) begin
-    if (!rst) assert (!(write_now && read_go));
+    if (!rst && checks_live) assert (!(write_now && read_go));
   end
 
   // Row buffers
@@ -252,7 +259,7 @@ module reorder #(
   end
 
   always @(posedge clk) begin
-    if (!rst && read_pending) assert (!buf_full[read_pending_buf] || (out_take && out_beat[0] && out_buf == read_pending_buf));
+    if (!rst && checks_live && read_pending) assert (!buf_full[read_pending_buf] || (out_take && out_beat[0] && out_buf == read_pending_buf));
   end
 
   // Drain state
@@ -301,7 +308,7 @@ module reorder #(
   end
 
   always @(posedge clk) begin
-    if (!rst && out_active && !flush) assert (out_seq == rx_expected);
+    if (!rst && checks_live && out_active && !flush) assert (out_seq == rx_expected);
   end
 
   // Expected, slots and cut-through state
@@ -387,7 +394,7 @@ module reorder #(
   end
 
   always @(posedge clk) begin
-    if (!rst) assert (cut_count != 2'd3);
+    if (!rst && checks_live) assert (cut_count != 2'd3);
   end
 
   // West receive register
@@ -402,7 +409,7 @@ module reorder #(
   assign drain_data = out_beat[0] ? drain_row[511:256] : drain_row[255:0];
 
   always @(posedge clk) begin
-    if (!rst) assert (!(beat_cut && drain_beat));
+    if (!rst && checks_live) assert (!(beat_cut && drain_beat));
   end
 
   clock_gate u_w_rx_gate (

@@ -49,6 +49,13 @@ module rx_check
   output logic         ev_crc_fail
 );
 
+  // hold the checks off until the first reset, since the state is arbitrary before it
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) checks_live <= 1'b1;
+  end
+
   localparam int REPLAY_DEPTH = 128;
 
   // CRC matrices
@@ -172,7 +179,7 @@ module rx_check
   assign fwd = keep && (fix_beat == 3'd0 ? hdr_fwd : run_fwd);
 
   always @(posedge clk) begin
-    if (!rst && hdr_take) assert (fix_valid && fix_beat == 3'd0);
+    if (!rst && checks_live && hdr_take) assert (fix_valid && fix_beat == 3'd0);
   end
 
   // CRC data tree
@@ -355,13 +362,21 @@ module rx_check
     end
   end
 
+  // present a control flit's fields two cycles ahead of its verdict
+  // The window looks them up before acceptance, so they are loaded from the
+  // record at beat 5 and held until the next control flit.
   always_ff @(posedge clk) begin
-    if (verdict) begin
+    if (s15_valid && s15_beat == 3'd5 && rec_ctrl) begin
       rx_ctrl_type <= rec_fields.ftype;
       rx_ctrl_goback <= rec_fields.goback;
       rx_ctrl_seq <= rec_fields.seq;
       rx_ctrl_field2 <= rec_fields.field2;
       rx_ctrl_field3 <= rec_fields.field3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict) begin
       rx_nak_goback <= goback_nak;
       if (goback_nak) begin
         rx_nak_seq <= rx_expected;

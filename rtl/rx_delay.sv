@@ -13,6 +13,13 @@ module rx_delay (
   output logic [255:0] dly_data
 );
 
+  // hold the checks off until the first reset, since the state is arbitrary before it
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) checks_live <= 1'b1;
+  end
+
   // The read trails the write by an odd count, so in every cycle one macro
   // writes and the other reads.
   localparam int DELAY = 11;
@@ -71,7 +78,7 @@ module rx_delay (
     );
 
     always @(posedge clk) begin
-      if (!rst) assert (!(write_here && read_here));
+      if (!rst && checks_live) assert (!(write_here && read_here));
     end
   end
 

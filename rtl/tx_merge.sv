@@ -46,9 +46,16 @@ module tx_merge (
     e_tx_data <= pipe_valid ? pipe_data : replay_data;
   end
 
+  // hold the checks off until the first reset, since the state is arbitrary before it
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) checks_live <= 1'b1;
+  end
+
   // A replayed flit only fills a slot freed at w_tx.
   always_ff @(posedge clk) begin
-    if (!rst) assert (!(pipe_valid && replay_valid));
+    if (!rst && checks_live) assert (!(pipe_valid && replay_valid));
   end
 
 endmodule

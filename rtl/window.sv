@@ -113,12 +113,10 @@ module window
   endfunction
 
   // lowest set bit in two levels: first group of eight, then first bit of that group, both one-hot
-  function automatic logic [23:0] lowest_one(input logic [SLOTS-1:0] bits);
-    logic [15:0] group_any;
+  function automatic logic [23:0] lowest_one(input logic [SLOTS-1:0] bits, input logic [15:0] group_any);
     logic [15:0] group_first;
     logic [7:0]  bit_first [16];
     logic [7:0]  chosen;
-    for (int g = 0; g < 16; g++) group_any[g] = |bits[8*g +: 8];
     for (int g = 0; g < 16; g++) group_first[g] = group_any[g] && (group_any & 16'((17'd1 << g) - 17'd1)) == 16'd0;
     for (int g = 0; g < 16; g++) begin
       for (int b = 0; b < 8; b++) bit_first[g][b] = bits[8*g + b] && (bits[8*g +: 8] & 8'((9'd1 << b) - 9'd1)) == 8'd0;
@@ -139,6 +137,64 @@ module window
     logic [2:0] result;
     result = 3'd0;
     for (int i = 0; i < 8; i++) if (one_hot[i]) result = result | 3'(i);
+    return result;
+  endfunction
+
+  // a below b, written out bit by bit so that no carry chain is built
+  function automatic logic slot_less(input logic [6:0] a, input logic [6:0] b);
+    logic result;
+    logic higher_equal;
+    result = 1'b0;
+    higher_equal = 1'b1;
+    for (int i = 6; i >= 0; i--) begin
+      result = result | (higher_equal & !a[i] & b[i]);
+      higher_equal = higher_equal & (a[i] == b[i]);
+    end
+    return result;
+  endfunction
+
+  // three operands through one carry-save row and a single add
+  function automatic logic [9:0] sum3(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
+    logic [9:0] partial;
+    logic [9:0] carry;
+    partial = a ^ b ^ c;
+    carry = {(a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0]), 1'b0};
+    return partial + carry;
+  endfunction
+
+  // covering range of a pending and a new NAK, as seq, count, end and the end of a full count
+  function automatic logic [37:0] nak_merge(input logic [9:0] base_seq, input logic [7:0] base_count, input logic [9:0] base_end,
+                                            input logic [9:0] base_full_end, input logic [9:0] new_seq, input logic [7:0] new_count,
+                                            input logic [9:0] new_end, input logic [9:0] new_full_end);
+    logic [9:0] start_offset;
+    logic [9:0] end_offset;
+    logic [9:0] size_from_base;
+    logic [9:0] size_from_new;
+    logic       far;
+    logic       new_first;
+    logic       new_last;
+    logic [9:0] size;
+    logic       full;
+    logic [37:0] result;
+    start_offset = new_seq - base_seq;
+    end_offset = new_end - base_end;
+    size_from_base = new_end - base_seq;
+    size_from_new = base_end - new_seq;
+    far = start_offset[9] != start_offset[8];
+    new_first = start_offset[9];
+    new_last = !end_offset[9] && new_end != base_end;
+    case ({new_first, new_last})
+      2'b00: size = 10'(base_count);
+      2'b01: size = size_from_base;
+      2'b10: size = size_from_new;
+      default: size = 10'(new_count);
+    endcase
+    full = far || size[9:8] != 2'd0;
+    result[37:28] = new_first ? new_seq : base_seq;
+    result[27:20] = full ? 8'd255 : size[7:0];
+    if (full) result[19:10] = new_first ? new_full_end : base_full_end;
+    else result[19:10] = new_last ? new_end : base_end;
+    result[9:0] = new_first ? new_full_end : base_full_end;
     return result;
   endfunction
 
@@ -179,11 +235,13 @@ module window
   logic        ack_due;
   logic        ack_cause_seen;
   logic        dup_due;
+  logic        dup_last;
   logic [11:0] ack_count;
   logic        nak_due;
   logic [9:0]  nak_seq;
   logic [7:0]  nak_count;
   logic [9:0]  nak_end;
+  logic [9:0]  nak_full_end;
   logic        nak_goback;
 
   // thresholds less one, registered
@@ -191,16 +249,59 @@ module window
   logic [11:0] ack_limit;
   logic [15:0] replay_limit;
 
+  // lookups of the received header, registered ahead of acceptance
+  // rx_check holds the header from two cycles ahead of rx_ctrl_valid, and control flits
+  // are accepted at least eight cycles apart, so no release or clear can land between
+  // a lookup and its use. A flit started or written in between is allowed for.
+  logic        ahead_req;
+  logic        ahead_ans;
+  logic        ahead_cfm;
+  logic        ahead_ctrl;
+  logic        ahead_nak;
+  logic        ahead_epoch;
+  logic        ahead_ack_in;
+  logic        ahead_ack_in_new;
+  logic [7:0]  ahead_release;
+  logic        ahead_release_all;
+  logic [9:0]  ahead_ack_next;
+  logic        ahead_base_up;
+  logic [7:0]  ahead_span_with_new;
+  logic [7:0]  ahead_span_without_new;
+  logic        ahead_beyond;
+  logic        ahead_beyond_new;
+  logic [7:0]  ahead_depth;
+  logic        ahead_fast;
+  logic [9:0]  ahead_first_seq;
+  logic [15:0] ahead_first_group;
+  logic [7:0]  ahead_first_bit;
+  logic        started_last;
+
   // decode the received flit
   logic got_req;
   logic got_ans;
   logic got_cfm;
   logic got_ctrl;
 
-  assign got_req = rx_ctrl_valid && rx_ctrl_type == FT_INIT_REQ;
-  assign got_ans = rx_ctrl_valid && rx_ctrl_type == FT_INIT_ANS;
-  assign got_cfm = rx_ctrl_valid && rx_ctrl_type == FT_INIT_CFM;
-  assign got_ctrl = rx_ctrl_valid && rx_ctrl_type == FT_CTRL && link_up;
+  assign got_req = rx_ctrl_valid && ahead_req;
+  assign got_ans = rx_ctrl_valid && ahead_ans;
+  assign got_cfm = rx_ctrl_valid && ahead_cfm;
+  assign got_ctrl = rx_ctrl_valid && ahead_ctrl && link_up;
+
+  // register the slot grants before any use
+  // tx_stamp holds a granted slot for a whole flit, so it never grants the still-presented
+  // retry or control flit again in the next cycle. The window acts on the grant then.
+  logic retry_sent;
+  logic ctrl_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_sent <= 1'b0;
+      ctrl_sent <= 1'b0;
+    end else begin
+      retry_sent <= retry_taken;
+      ctrl_sent <= ctrl_taken;
+    end
+  end
 
   // count core resets into the epoch, which has no reset
   // The count is taken on the first cycle of a reset rather than as it ends. The value
@@ -228,7 +329,7 @@ module window
   logic link_up_next;
   logic init_tick;
 
-  assign epoch_match = rx_ctrl_field3 == epoch;
+  assign epoch_match = ahead_epoch;
   assign answering_kept = got_req || (answering && !got_cfm);
   assign rebase = got_req || (got_ans && !link_up && (!requesting || epoch_match));
   assign requesting_next = requesting && !(got_ans && epoch_match);
@@ -254,8 +355,8 @@ module window
   logic [7:0] release_count;
 
   assign ack_offset = rx_ctrl_seq - ack_base;
-  assign ack_hit = got_ctrl && ack_offset < 10'(outstanding);
-  assign release_count = ack_hit ? 8'(ack_offset + 10'd1) : 8'd0;
+  assign ack_hit = got_ctrl && (started_last ? ahead_ack_in_new : ahead_ack_in);
+  assign release_count = ack_hit ? ahead_release : 8'd0;
 
   // window edges, with both spans computed ahead of the new-flit select
   logic [9:0] next_seq_next;
@@ -267,16 +368,16 @@ module window
 
   assign next_seq_next = next_seq + 10'(tx_new_flit);
   assign ack_seq_next = rx_ctrl_seq + 10'd1;
-  assign span_with_new = next_seq - rx_ctrl_seq;
-  assign span_without_new = next_seq + ~rx_ctrl_seq;
+  assign span_with_new = next_seq_next - rx_ctrl_seq;
+  assign span_without_new = next_seq_next + ~rx_ctrl_seq;
 
   always_comb begin
     if (empty_replay) begin
       ack_base_next = next_seq_next;
       outstanding_next = 8'd0;
     end else if (ack_hit) begin
-      ack_base_next = ack_seq_next;
-      outstanding_next = tx_new_flit ? 8'(span_with_new) : 8'(span_without_new);
+      ack_base_next = ahead_ack_next;
+      outstanding_next = tx_new_flit ? ahead_span_with_new : ahead_span_without_new;
     end else begin
       ack_base_next = ack_base;
       outstanding_next = outstanding + 8'(tx_new_flit);
@@ -287,51 +388,17 @@ module window
   logic       nak_in;
   logic [9:0] nak_offset;
   logic       nak_behind;
-  logic       nak_beyond;
-  logic [9:0] ack_to_start;
-  logic       start_released;
   logic [9:0] nak_last;
 
-  assign nak_in = got_ctrl && (rx_ctrl_goback || rx_ctrl_field3 != 8'd0);
+  assign nak_in = got_ctrl && ahead_nak;
   assign nak_offset = rx_ctrl_field2 - ack_base;
   assign nak_behind = nak_offset[9];
-  assign nak_beyond = !nak_offset[9] && nak_offset >= 10'(outstanding);
-  assign ack_to_start = rx_ctrl_seq - rx_ctrl_field2;
-  assign start_released = ack_hit && !ack_to_start[9];
   assign nak_last = rx_ctrl_field2 + 10'(rx_ctrl_field3);
 
-  // first flit of the NAK: its start, else the flit after the ACK, else ack_base
-  logic [9:0] ack_to_end;
+  // NAK end against ack_base, for the marks
   logic [9:0] base_to_end;
-  logic       first_at_start;
-  logic       first_after_ack;
-  logic       first_at_base;
-  logic [9:0] first_seq;
 
-  assign ack_to_end = ack_seq_next - rx_ctrl_field2;
   assign base_to_end = ack_base - rx_ctrl_field2;
-  assign first_at_start = !nak_behind && !nak_beyond && !start_released;
-  assign first_after_ack = ack_hit && (nak_behind || start_released) && ack_offset + 10'd1 < 10'(outstanding)
-                           && (rx_ctrl_goback || ack_to_end < 10'(rx_ctrl_field3));
-  assign first_at_base = !ack_hit && nak_behind && outstanding != 8'd0
-                         && (rx_ctrl_goback || base_to_end < 10'(rx_ctrl_field3));
-  assign first_seq = first_at_start ? rx_ctrl_field2 : (ack_hit ? ack_seq_next : ack_base);
-
-  // its slot as group and bit one-hots
-  logic [15:0] first_group;
-  logic [7:0]  first_bit;
-
-  assign first_group = 16'd1 << first_seq[6:3];
-  assign first_bit = 8'd1 << first_seq[2:0];
-
-  // replay rows of the first flit, the rotated copy reads the slot after the ACK
-  logic [SLOTS-1:0] written_after;
-  logic             first_written;
-
-  assign written_after = {written[0], written[SLOTS-1:1]};
-  assign first_written = (first_at_start && written[rx_ctrl_field2[6:0]])
-                         || (first_after_ack && written_after[rx_ctrl_seq[6:0]])
-                         || (first_at_base && written[ack_base[6:0]]);
 
   // work handed to the next cycle: release and NAK marks
   logic              release_pending;
@@ -360,7 +427,7 @@ module window
       mark_pending <= 1'b0;
     end else begin
       release_pending <= ack_hit;
-      mark_pending <= nak_in && !nak_beyond;
+      mark_pending <= nak_in && !(started_last ? ahead_beyond_new : ahead_beyond);
     end
   end
 
@@ -371,8 +438,8 @@ module window
   end
 
   always_ff @(posedge clk) begin
-    release_all <= ack_offset == 10'd127;
-    base_up <= ack_seq_next[6:0] >= ack_base[6:0];
+    release_all <= ahead_release_all;
+    base_up <= ahead_base_up;
     mark_start <= rx_ctrl_field2[6:0];
     start_up <= rx_ctrl_field2[6:0] >= ack_base[6:0];
     mark_behind <= nak_behind;
@@ -388,9 +455,183 @@ module window
   logic [9:0]       base_prev;
   logic [SLOTS-1:0] from_base;
 
+  logic [9:0]       base_negated;
+
   always_ff @(posedge clk) begin
     base_prev <= ack_base;
+    base_negated <= 10'd0 - ack_base;
     from_base <= at_or_above(ack_base[6:0]);
+  end
+
+  // slot maps for the NAK bypass, exact while no release or clear is pending
+  // Then ack_base has not moved for a cycle, so it equals base_prev and the thermometer is current.
+  logic [SLOTS-1:0] base_slot;
+  logic [SLOTS-1:0] slots_up;
+  logic [SLOTS-1:0] slots_wrap;
+  logic [SLOTS-1:0] open_after;
+  logic [SLOTS-1:0] written_after;
+  logic [2:0]       base_high;
+  logic [2:0]       wrap_high;
+
+  assign base_slot = from_base & ~{from_base[SLOTS-2:0], 1'b0};
+  assign slots_up = window_slots & from_base;
+  assign slots_wrap = window_slots & ~from_base;
+  assign open_after = {window_slots[0], window_slots[SLOTS-1:1]} & ~{base_slot[0], base_slot[SLOTS-1:1]};
+  assign written_after = {written[0], written[SLOTS-1:1]};
+  assign base_high = base_prev[9:7];
+  assign wrap_high = base_prev[9:7] + 3'd1;
+
+  // lookups are void after a release or clear, and for an ACK of a flit started meanwhile
+  // Such a NAK falls back to the scheduler. The ACK case cannot arise on a real link.
+  logic ahead_clean;
+
+  assign ahead_clean = !release_pending && !slots_clear && !mark_pending && !(tx_new_flit && rx_ctrl_seq == next_seq);
+
+  // look up the NAK start and the ACK, two cycles ahead of acceptance
+  // A replay row written in the cycle after the lookup is added before use.
+  logic nak_slot_up;
+  logic nak_slot_wrap;
+  logic nak_slot_written;
+  logic nak_slot_from_base;
+  logic ack_slot_up;
+  logic ack_slot_wrap;
+  logic ack_slot_from_base;
+  logic ack_next_open;
+  logic ack_next_written;
+  logic base_written;
+  logic look_clean;
+  logic look_open;
+
+  always_ff @(posedge clk) begin
+    nak_slot_up <= slots_up[rx_ctrl_field2[6:0]];
+    nak_slot_wrap <= slots_wrap[rx_ctrl_field2[6:0]];
+    nak_slot_written <= written[rx_ctrl_field2[6:0]] || (replay_done && replay_done_seq[6:0] == rx_ctrl_field2[6:0]);
+    nak_slot_from_base <= from_base[rx_ctrl_field2[6:0]];
+    ack_slot_up <= slots_up[rx_ctrl_seq[6:0]];
+    ack_slot_wrap <= slots_wrap[rx_ctrl_seq[6:0]];
+    ack_slot_from_base <= from_base[rx_ctrl_seq[6:0]];
+    ack_next_open <= open_after[rx_ctrl_seq[6:0]];
+    ack_next_written <= written_after[rx_ctrl_seq[6:0]] || (replay_done && replay_done_seq[6:0] == ack_seq_next[6:0]);
+    base_written <= written[base_prev[6:0]] || (replay_done && replay_done_seq[6:0] == base_prev[6:0]);
+    look_clean <= ahead_clean;
+    look_open <= outstanding != 8'd0;
+  end
+
+  logic start_written;
+  logic ack_next_done;
+  logic base_done;
+
+  assign start_written = nak_slot_written || (replay_done && replay_done_seq[6:0] == rx_ctrl_field2[6:0]);
+  assign ack_next_done = ack_next_written || (replay_done && replay_done_seq[6:0] == ack_seq_next[6:0]);
+  assign base_done = base_written || (replay_done && replay_done_seq[6:0] == base_prev[6:0]);
+
+  // the upper bits pick which copy of a slot is outstanding
+  logic nak_in_window;
+  logic fast_ack;
+
+  assign nak_in_window = (nak_slot_up && rx_ctrl_field2[9:7] == base_high) || (nak_slot_wrap && rx_ctrl_field2[9:7] == wrap_high);
+  assign fast_ack = ((ack_slot_up && rx_ctrl_seq[9:7] == base_high) || (ack_slot_wrap && rx_ctrl_seq[9:7] == wrap_high));
+
+  // start behind ack_base, from the upper bits less the borrow of the slot
+  logic [2:0] high_gap;
+  logic [2:0] high_gap_borrow;
+  logic       fast_behind;
+
+  assign high_gap = rx_ctrl_field2[9:7] - base_high;
+  assign high_gap_borrow = rx_ctrl_field2[9:7] - wrap_high;
+  assign fast_behind = nak_slot_from_base ? high_gap[2] : high_gap_borrow[2];
+
+  // start at or before the ACK in window order
+  logic start_first;
+
+  assign start_first = (nak_slot_from_base && !ack_slot_from_base)
+                       || (nak_slot_from_base == ack_slot_from_base && !slot_less(rx_ctrl_seq[6:0], rx_ctrl_field2[6:0]));
+
+  // NAK end past the flit after the ACK and past ack_base
+  // Both distances from the start are below 640 here, so a result of 1 to 255 means covered.
+  logic [9:0] end_past_ack;
+  logic [9:0] end_past_base;
+  logic       ack_next_covered;
+  logic       base_covered;
+
+  assign end_past_ack = sum3(rx_ctrl_field2, 10'(rx_ctrl_field3), ~rx_ctrl_seq);
+  assign end_past_base = sum3(rx_ctrl_field2, 10'(rx_ctrl_field3), base_negated);
+
+  always_ff @(posedge clk) begin
+    ack_next_covered <= end_past_ack[9:8] == 2'd0 && end_past_ack[7:0] != 8'd0;
+    base_covered <= end_past_base[9:8] == 2'd0 && end_past_base[7:0] != 8'd0;
+  end
+
+  // first flit of the NAK: its start, else the flit after the ACK, else ack_base
+  logic       first_at_start;
+  logic       first_after_ack;
+  logic       first_at_base;
+  logic       first_written;
+  logic [9:0] first_seq;
+
+  assign first_at_start = nak_in_window && !(fast_ack && start_first);
+  assign first_after_ack = fast_ack && (fast_behind || (nak_in_window && start_first)) && ack_next_open
+                           && (rx_ctrl_goback || ack_next_covered);
+  assign first_at_base = !fast_ack && fast_behind && look_open && (rx_ctrl_goback || base_covered);
+  assign first_written = (first_at_start && start_written) || (first_after_ack && ack_next_done) || (first_at_base && base_done);
+  assign first_seq = first_at_start ? rx_ctrl_field2 : (fast_ack ? ack_seq_next : ack_base);
+
+  // its slot as group and bit one-hots, each candidate decoded ahead of the select
+  logic [15:0] ack_group;
+  logic [7:0]  ack_bit;
+  logic [15:0] after_group;
+  logic [7:0]  after_bit;
+  logic [15:0] first_group;
+  logic [7:0]  first_bit;
+
+  assign ack_group = 16'd1 << rx_ctrl_seq[6:3];
+  assign ack_bit = 8'd1 << rx_ctrl_seq[2:0];
+  assign after_bit = {ack_bit[6:0], ack_bit[7]};
+  assign after_group = ack_bit[7] ? {ack_group[14:0], ack_group[15]} : ack_group;
+
+  always_comb begin
+    if (first_at_start) begin
+      first_group = 16'd1 << rx_ctrl_field2[6:3];
+      first_bit = 8'd1 << rx_ctrl_field2[2:0];
+    end else if (fast_ack) begin
+      first_group = after_group;
+      first_bit = after_bit;
+    end else begin
+      first_group = 16'd1 << base_prev[6:3];
+      first_bit = 8'd1 << base_prev[2:0];
+    end
+  end
+
+  // register the lookups for the acceptance cycle
+  always_ff @(posedge clk) begin
+    ahead_req <= rx_ctrl_type == FT_INIT_REQ;
+    ahead_ans <= rx_ctrl_type == FT_INIT_ANS;
+    ahead_cfm <= rx_ctrl_type == FT_INIT_CFM;
+    ahead_ctrl <= rx_ctrl_type == FT_CTRL;
+    ahead_nak <= rx_ctrl_goback || rx_ctrl_field3 != 8'd0;
+    ahead_epoch <= rx_ctrl_field3 == epoch;
+    ahead_depth <= (rx_ctrl_field2[7:0] > 8'(SLOTS)) ? 8'(SLOTS) : rx_ctrl_field2[7:0];
+    started_last <= tx_new_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_ack_in <= ack_offset < 10'(outstanding);
+    ahead_ack_in_new <= ack_offset <= 10'(outstanding);
+    ahead_release <= 8'(ack_offset + 10'd1);
+    ahead_release_all <= ack_offset == 10'd127;
+    ahead_ack_next <= ack_seq_next;
+    ahead_base_up <= ack_seq_next[6:0] >= ack_base[6:0];
+    ahead_span_with_new <= 8'(span_with_new);
+    ahead_span_without_new <= 8'(span_without_new);
+    ahead_beyond <= !nak_offset[9] && nak_offset >= 10'(outstanding);
+    ahead_beyond_new <= !nak_offset[9] && nak_offset > 10'(outstanding);
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_fast <= first_written && ahead_clean && look_clean;
+    ahead_first_seq <= first_seq;
+    ahead_first_group <= first_group;
+    ahead_first_bit <= first_bit;
   end
 
   // slots kept by the release and marked by the NAK, as range intersections
@@ -415,7 +656,7 @@ module window
   logic [SLOTS-1:0] skip_new_mask;
 
   assign retry_mask = slot_mask(retry_valid ? retry_group : 16'd0, retry_bit);
-  assign retry_held_mask = retry_taken ? '0 : retry_mask;
+  assign retry_held_mask = retry_sent ? '0 : retry_mask;
   assign skip_new_mask = SLOTS'(mark_skip_new) << mark_new_slot;
   assign nak_marks = mark_pending ? (window_slots & from_start & before_stop & kept & ~skip_new_mask & ~retry_mask) : '0;
 
@@ -429,14 +670,21 @@ module window
   assign replay_restart = empty_replay || outstanding == 8'd0 || release_pending || replay_expire;
   assign timer_marks = replay_expire ? (window_slots & ~retry_held_mask) : '0;
 
-  // retry candidate, oldest first from the base, excluding the held candidate and the presented retry
+  // retry candidate, oldest first from the base, excluding the held candidate
+  // A candidate leaves the queue as it moves to the retry output, so the presented retry
+  // needs no mask here and retry_valid stays off this path. The search runs on the ready
+  // slots of the previous cycle. Retries are granted at least eight cycles apart, so the
+  // extra cycle costs no slot.
   logic             pick_valid;
   logic [9:0]       pick_seq;
   logic [15:0]      pick_group;
   logic [7:0]       pick_bit;
   logic [SLOTS-1:0] pick_mask;
   logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] ready_seen;
   logic [SLOTS-1:0] ready_up;
+  logic [15:0]      group_ready;
+  logic [15:0]      group_ready_up;
   logic [23:0]      pick_one_up;
   logic [23:0]      pick_one_all;
   logic [15:0]      pick_group_next;
@@ -448,12 +696,21 @@ module window
   logic [9:0]       pick_seq_next;
 
   assign pick_mask = slot_mask(pick_group, pick_bit);
-  assign ready = queued & written & ~pick_mask & ~retry_mask;
-  assign ready_up = ready & from_base;
-  assign pick_one_up = lowest_one(ready_up);
-  assign pick_one_all = lowest_one(ready);
-  assign pick_found_up = ready_up != '0;
-  assign pick_found = ready != '0;
+  assign ready = queued & written & ~pick_mask;
+
+  always_ff @(posedge clk) begin
+    ready_seen <= ready;
+    for (int g = 0; g < 16; g++) begin
+      group_ready[g] <= |ready[8*g +: 8];
+      group_ready_up[g] <= |(ready[8*g +: 8] & from_base[8*g +: 8]);
+    end
+  end
+
+  assign ready_up = ready_seen & from_base;
+  assign pick_one_up = lowest_one(ready_up, group_ready_up);
+  assign pick_one_all = lowest_one(ready_seen, group_ready);
+  assign pick_found_up = group_ready_up != 16'd0;
+  assign pick_found = group_ready != 16'd0;
   assign pick_slot_up = {index16(pick_one_up[23:8]), index8(pick_one_up[7:0])};
   assign pick_slot_all = {index16(pick_one_all[23:8]), index8(pick_one_all[7:0])};
   assign pick_seq_next = pick_found_up ? {base_prev[9:7], pick_slot_up} : {base_prev[9:7] + 3'd1, pick_slot_all};
@@ -461,13 +718,26 @@ module window
   assign pick_bit_next = pick_found_up ? pick_one_up[7:0] : pick_one_all[7:0];
 
   // registered candidate, dropped when anything may have changed the order
+  // The ready slots seen are usable only if nothing changed the marks and no candidate
+  // was loaded in the cycle they were taken, since that candidate is still among them.
   logic             pick_stale;
   logic             pick_used;
+  logic             pick_fresh;
   logic             pick_load;
 
   assign pick_stale = rx_ctrl_valid || release_pending || mark_pending || replay_expire || replay_done || empty_replay || slots_clear;
-  assign pick_used = pick_valid && !(retry_valid && !retry_taken) && !rx_ctrl_valid && !replay_expire && !empty_replay;
-  assign pick_load = !pick_stale && (pick_used || !pick_valid);
+  assign pick_used = pick_valid && !(retry_valid && !retry_sent) && !rx_ctrl_valid && !replay_expire && !empty_replay;
+  assign pick_load = !pick_stale && pick_fresh && (pick_used || !pick_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) pick_fresh <= 1'b0;
+    else pick_fresh <= !pick_stale && !pick_load;
+  end
+
+  // the candidate that moves to the retry output this cycle
+  logic [SLOTS-1:0] pick_moved;
+
+  assign pick_moved = pick_used ? pick_mask : '0;
 
   always_ff @(posedge clk) begin
     if (rst || empty_replay) begin
@@ -476,6 +746,8 @@ module window
       pick_valid <= 1'b0;
     end else if (pick_load) begin
       pick_valid <= pick_found;
+    end else if (pick_used) begin
+      pick_valid <= 1'b0;
     end
   end
 
@@ -484,6 +756,8 @@ module window
       pick_group <= 16'd0;
     end else if (pick_load) begin
       pick_group <= pick_group_next;
+    end else if (pick_used) begin
+      pick_group <= 16'd0;
     end
   end
 
@@ -499,19 +773,21 @@ module window
   logic retry_drop;
   logic [9:0] retry_to_ack;
 
-  assign fast_retry = nak_in && !retry_valid && ready == '0 && !pick_valid && !release_pending && !mark_pending
-                      && !replay_expire && !slots_clear && first_written;
+  assign fast_retry = nak_in && ahead_fast && (!retry_valid || retry_sent) && ready == '0 && !pick_valid && !release_pending
+                      && !mark_pending && !replay_expire && !slots_clear;
 
   // withdraw a presented retry that this ACK releases
   assign retry_to_ack = rx_ctrl_seq - retry_seq;
   assign retry_drop = empty_replay || (ack_hit && !retry_to_ack[9]);
 
-  // control flit bookkeeping
-  logic sent_ctrl;
-  logic sent_nak;
+  // control flit bookkeeping, from the fields presented in the grant cycle
+  // The fields follow rx_expected and the NAK merge, so they may have moved since the grant.
+  logic [9:0] ctrl_seq_last;
+  logic       ctrl_is_nak;
+  logic       sent_ctrl;
+  logic       sent_nak;
 
-  assign sent_ctrl = ctrl_valid && ctrl_taken && ctrl_type == FT_CTRL;
-  assign sent_nak = sent_ctrl && (ctrl_goback || ctrl_field3 != 8'd0);
+  assign ctrl_is_nak = ctrl_type == FT_CTRL && (ctrl_goback || ctrl_field3 != 8'd0);
 
   // ACK due on coalesce count, timer or duplicate, the count and timer seen a cycle late
   logic [9:0] unacked;
@@ -538,6 +814,10 @@ module window
   end
 
   always_ff @(posedge clk) begin
+    ctrl_seq_last <= ctrl_seq;
+  end
+
+  always_ff @(posedge clk) begin
     nak_new_seq <= rx_nak_seq;
     nak_new_count <= (rx_nak_count == 8'd0) ? 8'd1 : rx_nak_count;
     nak_new_end <= rx_nak_seq + ((rx_nak_count == 8'd0) ? 10'd1 : 10'(rx_nak_count));
@@ -545,57 +825,82 @@ module window
     nak_new_goback <= rx_nak_goback;
   end
 
-  // NAK merge into the covering range, by comparing starts and ends
-  logic [9:0] merge_offset;
-  logic [9:0] end_offset;
-  logic       merge_far;
-  logic       new_first;
-  logic       new_last;
-  logic [9:0] merge_size;
-  logic       merge_full;
-  logic       nak_keep;
-  logic       nak_due_next;
-  logic [9:0] nak_seq_next;
-  logic [7:0] nak_count_next;
-  logic [9:0] nak_end_next;
-  logic       nak_goback_next;
+  // a NAK merged in the grant cycle was not in the granted flit, so it is restored alone
+  logic [9:0] nak_late_seq;
+  logic [7:0] nak_late_count;
+  logic [9:0] nak_late_end;
+  logic [9:0] nak_late_full_end;
+  logic       nak_late_goback;
+  logic       nak_restore;
+  logic [9:0] nak_base_seq;
+  logic [7:0] nak_base_count;
+  logic [9:0] nak_base_end;
+  logic [9:0] nak_base_full_end;
+  logic       nak_base_goback;
 
-  assign merge_offset = nak_new_seq - nak_seq;
-  assign end_offset = nak_new_end - nak_end;
-  assign merge_far = merge_offset[9] != merge_offset[8];
-  assign new_first = merge_offset[9];
-  assign new_last = !end_offset[9] && end_offset != 10'd0;
-  assign nak_keep = nak_due && !sent_nak;
-
-  always_comb begin
-    case ({new_first, new_last})
-      2'b00: merge_size = 10'(nak_count);
-      2'b01: merge_size = nak_new_end - nak_seq;
-      2'b10: merge_size = nak_end - nak_new_seq;
-      default: merge_size = 10'(nak_new_count);
-    endcase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_ctrl <= 1'b0;
+      sent_nak <= 1'b0;
+      nak_restore <= 1'b0;
+    end else begin
+      sent_ctrl <= ctrl_valid && ctrl_taken && ctrl_type == FT_CTRL;
+      sent_nak <= ctrl_valid && ctrl_taken && ctrl_is_nak;
+      nak_restore <= ctrl_valid && ctrl_taken && ctrl_is_nak && nak_new && link_up;
+    end
   end
 
-  assign merge_full = merge_far || merge_size[9:8] != 2'd0;
+  always_ff @(posedge clk) begin
+    nak_late_seq <= nak_new_seq;
+    nak_late_count <= nak_new_count;
+    nak_late_end <= nak_new_end;
+    nak_late_full_end <= nak_new_full_end;
+    nak_late_goback <= nak_new_goback;
+  end
+
+  assign nak_base_seq = nak_restore ? nak_late_seq : nak_seq;
+  assign nak_base_count = nak_restore ? nak_late_count : nak_count;
+  assign nak_base_end = nak_restore ? nak_late_end : nak_end;
+  assign nak_base_full_end = nak_restore ? nak_late_full_end : nak_full_end;
+  assign nak_base_goback = nak_restore ? nak_late_goback : nak_goback;
+
+  // NAK merge into the covering range, by comparing starts and ends
+  // The merge is built against both possible bases and selected last, to keep the
+  // restore select off the subtractors.
+  logic [37:0] merged_kept;
+  logic [37:0] merged_late;
+  logic [37:0] merged;
+  logic        nak_keep;
+  logic        nak_due_next;
+  logic [9:0]  nak_seq_next;
+  logic [7:0]  nak_count_next;
+  logic [9:0]  nak_end_next;
+  logic [9:0]  nak_full_end_next;
+  logic        nak_goback_next;
+
+  assign merged_kept = nak_merge(nak_seq, nak_count, nak_end, nak_full_end, nak_new_seq, nak_new_count, nak_new_end, nak_new_full_end);
+  assign merged_late = nak_merge(nak_late_seq, nak_late_count, nak_late_end, nak_late_full_end, nak_new_seq, nak_new_count, nak_new_end,
+                                 nak_new_full_end);
+  assign merged = nak_restore ? merged_late : merged_kept;
+  assign nak_keep = nak_restore || (nak_due && !sent_nak);
 
   always_comb begin
     nak_due_next = nak_keep;
-    nak_seq_next = nak_seq;
-    nak_count_next = nak_count;
-    nak_end_next = nak_end;
-    nak_goback_next = nak_goback;
+    nak_seq_next = nak_base_seq;
+    nak_count_next = nak_base_count;
+    nak_end_next = nak_base_end;
+    nak_full_end_next = nak_base_full_end;
+    nak_goback_next = nak_base_goback;
     if (nak_new && link_up) begin
       nak_due_next = 1'b1;
       if (nak_keep) begin
-        nak_seq_next = new_first ? nak_new_seq : nak_seq;
-        nak_count_next = merge_full ? 8'd255 : merge_size[7:0];
-        if (merge_full) nak_end_next = new_first ? nak_new_full_end : nak_seq + 10'd255;
-        else nak_end_next = new_last ? nak_new_end : nak_end;
-        nak_goback_next = nak_goback || nak_new_goback;
+        {nak_seq_next, nak_count_next, nak_end_next, nak_full_end_next} = merged;
+        nak_goback_next = nak_base_goback || nak_new_goback;
       end else begin
         nak_seq_next = nak_new_seq;
         nak_count_next = nak_new_count;
         nak_end_next = nak_new_end;
+        nak_full_end_next = nak_new_full_end;
         nak_goback_next = nak_new_goback;
       end
     end
@@ -606,25 +911,42 @@ module window
   logic req_due_next;
   logic ans_due_next;
   logic cfm_due_next;
+  logic req_set;
+  logic ans_set;
+  logic cfm_set;
+  logic req_set_last;
+  logic ans_set_last;
+  logic cfm_set_last;
+
+  assign req_set = init_tick;
+  assign ans_set = (init_tick && answering && !answer_held) || got_req;
+  assign cfm_set = got_ans && (!requesting || epoch_match);
+
+  // a flag set in the grant cycle is owed a further flit, since the granted one was built before it
+  always_ff @(posedge clk) begin
+    req_set_last <= req_set;
+    ans_set_last <= ans_set;
+    cfm_set_last <= cfm_set;
+  end
 
   always_comb begin
     req_due_next = req_due;
-    if (ctrl_valid && ctrl_taken && ctrl_type == FT_INIT_REQ) req_due_next = 1'b0;
-    if (init_tick) req_due_next = 1'b1;
+    if (ctrl_valid && ctrl_sent && ctrl_type == FT_INIT_REQ && !req_set_last) req_due_next = 1'b0;
+    if (req_set) req_due_next = 1'b1;
     if (!requesting_next) req_due_next = 1'b0;
 
     // answering_kept stands in for answering_next to keep the epoch compare off this path
     // They differ only when answers are held, and then none is due.
     ans_due_next = ans_due;
-    if (ctrl_valid && ctrl_taken && ctrl_type == FT_INIT_ANS) ans_due_next = 1'b0;
-    if ((init_tick && answering && !answer_held) || got_req) ans_due_next = 1'b1;
+    if (ctrl_valid && ctrl_sent && ctrl_type == FT_INIT_ANS && !ans_set_last) ans_due_next = 1'b0;
+    if (ans_set) ans_due_next = 1'b1;
     if (!answering_kept) ans_due_next = 1'b0;
 
     // a confirmation owed to the far end's previous reset is dropped
     cfm_due_next = cfm_due;
-    if (ctrl_valid && ctrl_taken && ctrl_type == FT_INIT_CFM) cfm_due_next = 1'b0;
+    if (ctrl_valid && ctrl_sent && ctrl_type == FT_INIT_CFM && !cfm_set_last) cfm_due_next = 1'b0;
     if (got_req) cfm_due_next = 1'b0;
-    if (got_ans && (!requesting || epoch_match)) cfm_due_next = 1'b1;
+    if (cfm_set) cfm_due_next = 1'b1;
   end
 
   // next control flit, held until taken
@@ -632,7 +954,7 @@ module window
   logic       ack_want_next;
   logic [3:0] ctrl_type_next;
 
-  assign ctrl_hold = ctrl_valid && !ctrl_taken;
+  assign ctrl_hold = ctrl_valid && !ctrl_sent;
   assign ack_want_next = link_up_next && (ack_due_next || nak_due_next);
 
   always_comb begin
@@ -645,11 +967,13 @@ module window
 
   // far end's depth, clipped to the replay depth
   logic [7:0] far_depth_next;
+  logic [7:0] usable_depth;
   logic [7:0] usable_depth_next;
   logic       grant_due_next;
 
   assign far_depth_next = rebase ? rx_ctrl_field2[7:0] : far_depth;
-  assign usable_depth_next = (far_depth_next > 8'(SLOTS)) ? 8'(SLOTS) : far_depth_next;
+  assign usable_depth = (far_depth > 8'(SLOTS)) ? 8'(SLOTS) : far_depth;
+  assign usable_depth_next = rebase ? ahead_depth : usable_depth;
 
   always_comb begin
     grant_due_next = grant_due;
@@ -696,6 +1020,7 @@ module window
       ack_due <= 1'b0;
       ack_cause_seen <= 1'b0;
       dup_due <= 1'b0;
+      dup_last <= 1'b0;
       ack_count <= 12'd0;
       nak_due <= 1'b0;
     end else begin
@@ -721,7 +1046,7 @@ module window
         queued <= '0;
       end else begin
         window_slots <= (window_slots & kept) | new_flit_mask;
-        queued <= ((queued & ~retry_mask) | nak_marks | timer_marks) & kept & ~new_flit_mask;
+        queued <= ((queued & ~retry_mask & ~pick_moved) | nak_marks | timer_marks) & kept & ~new_flit_mask;
       end
       written <= (written | done_mask) & ~new_flit_mask;
 
@@ -736,11 +1061,12 @@ module window
 
       // acknowledge bookkeeping
       if (rebase) acked <= rx_ctrl_seq;
-      else if (sent_ctrl) acked <= ctrl_seq + 10'd1;
+      else if (sent_ctrl && !rx_rebase) acked <= ctrl_seq_last + 10'd1;
       ack_due <= ack_due_next;
       ack_cause_seen <= ack_cause && !sent_ctrl && !rebase;
+      dup_last <= rx_dup && link_up;
       if (rx_dup && link_up) dup_due <= 1'b1;
-      else if (sent_ctrl || !link_up) dup_due <= 1'b0;
+      else if ((sent_ctrl && !dup_last) || !link_up) dup_due <= 1'b0;
       if (sent_ctrl || !link_up || unacked == 10'd0 || ack_due) ack_count <= 12'd0;
       else ack_count <= ack_count + 12'd1;
       nak_due <= nak_due_next;
@@ -752,6 +1078,7 @@ module window
     nak_seq <= nak_seq_next;
     nak_count <= nak_count_next;
     nak_end <= nak_end_next;
+    nak_full_end <= nak_full_end_next;
     nak_goback <= nak_goback_next;
   end
 
@@ -788,7 +1115,7 @@ module window
   // retry output, held until taken unless released
   logic retry_hold;
 
-  assign retry_hold = retry_valid && !retry_taken;
+  assign retry_hold = retry_valid && !retry_sent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -809,13 +1136,12 @@ module window
   logic [15:0] retry_group_load;
   logic [7:0]  retry_bit_load;
 
-  assign retry_seq_load = rx_ctrl_valid ? first_seq : pick_seq;
-  assign retry_group_load = rx_ctrl_valid ? first_group : pick_group;
-  assign retry_bit_load = rx_ctrl_valid ? first_bit : pick_bit;
+  assign retry_seq_load = rx_ctrl_valid ? ahead_first_seq : pick_seq;
+  assign retry_group_load = rx_ctrl_valid ? ahead_first_group : pick_group;
+  assign retry_bit_load = rx_ctrl_valid ? ahead_first_bit : pick_bit;
 
-  // selected by retry_taken and retry_valid separately, to keep the hold term off a shared gate
   always_ff @(posedge clk) begin
-    if (retry_taken) begin
+    if (retry_sent) begin
       retry_seq <= retry_seq_load;
       retry_group <= retry_group_load;
       retry_bit <= retry_bit_load;
@@ -840,7 +1166,7 @@ module window
       // a release never meets the first grant, since nothing is outstanding then
       w_crd_valid <= link_up_next && (ack_hit || (grant_due && usable_depth_next != 8'd0));
       if (grant_due) w_crd_flits <= usable_depth_next;
-      else w_crd_flits <= 8'(ack_offset + 10'd1);
+      else w_crd_flits <= ahead_release;
       tx_allow <= link_up_next && !grant_due_next && outstanding_new < usable_depth_next;
     end
   end
@@ -880,12 +1206,10 @@ module window
   logic [SLOTS-1:0] outstanding_mask;
   logic [SLOTS-1:0] mark;
   logic [9:0]       retry_offset;
-  logic [7:0]       usable_depth;
 
   assign outstanding_mask = slot_range(ack_base[6:0], outstanding);
   assign mark = queued | pick_mask | retry_mask;
   assign retry_offset = retry_seq - ack_base;
-  assign usable_depth = (far_depth > 8'(SLOTS)) ? 8'(SLOTS) : far_depth;
 
   // hold the checks off until the first reset, since the state is arbitrary before it
   logic checks_live = 1'b0;
@@ -905,12 +1229,17 @@ module window
   retry_dequeued: assert property (@(posedge clk) disable iff (rst || !checks_live) retry_valid && $past(retry_valid) && $past(retry_seq) == retry_seq |-> !queued[retry_seq[6:0]]);
   pick_outstanding: assert property (@(posedge clk) disable iff (rst || !checks_live) pick_valid && !release_pending |-> 10'(pick_seq - ack_base) < 10'(outstanding));
   link_state: assert property (@(posedge clk) disable iff (rst || !checks_live) link_up == (!requesting && !answering));
-  ctrl_held: assert property (@(posedge clk) disable iff (rst || !checks_live) ctrl_valid && !ctrl_taken |=> ctrl_valid && $stable(ctrl_type));
+  ctrl_held: assert property (@(posedge clk) disable iff (rst || !checks_live) ctrl_valid && !ctrl_taken && !ctrl_sent |=> ctrl_valid && $stable(ctrl_type));
   grant_alone: assert property (@(posedge clk) disable iff (rst || !checks_live) grant_due |-> outstanding == 8'd0);
   credit_nonzero: assert property (@(posedge clk) disable iff (rst || !checks_live) w_crd_valid |-> w_crd_flits != 8'd0);
   retry_taken_valid: assert property (@(posedge clk) disable iff (rst || !checks_live) retry_taken |-> retry_valid);
   ctrl_taken_valid: assert property (@(posedge clk) disable iff (rst || !checks_live) ctrl_taken |-> ctrl_valid);
+  grants_spaced: assert property (@(posedge clk) disable iff (rst || !checks_live) !(retry_sent && retry_taken) && !(ctrl_sent && ctrl_taken));
   held_silent: assert property (@(posedge clk) disable iff (rst || !checks_live) answer_held |-> answering && !ans_due);
+  full_end_follows: assert property (@(posedge clk) disable iff (rst || !checks_live) nak_due |-> nak_full_end == nak_seq + 10'd255);
+  ctrl_spaced: assert property (@(posedge clk) disable iff (rst || !checks_live) rx_ctrl_valid |-> !$past(rx_ctrl_valid, 1) && !$past(rx_ctrl_valid, 2)
+                                && !$past(rx_ctrl_valid, 3) && !$past(rx_ctrl_valid, 4) && !$past(rx_ctrl_valid, 5) && !$past(rx_ctrl_valid, 6)
+                                && !$past(rx_ctrl_valid, 7));
   deliver_when_up: assert property (@(posedge clk) disable iff (rst || !checks_live) rx_deliver |-> link_up);
 
 endmodule
