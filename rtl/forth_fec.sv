@@ -155,11 +155,13 @@ module forth_fec #(
   logic         stamp_data_flit;
   logic [9:0]   stamp_seq;
   logic [255:0] stamp_data;
+  logic [7:0]   stamp_last;
   logic         crc_valid;
   logic [2:0]   crc_beat;
   logic         crc_data_flit;
   logic [9:0]   crc_seq;
   logic [255:0] crc_data;
+  logic         crc_last;
   logic         ecc_valid;
   logic [2:0]   ecc_beat;
   logic         ecc_data_flit;
@@ -193,7 +195,8 @@ module forth_fec #(
     .stamp_beat(stamp_beat),
     .stamp_data_flit(stamp_data_flit),
     .stamp_seq(stamp_seq),
-    .stamp_data(stamp_data)
+    .stamp_data(stamp_data),
+    .stamp_last(stamp_last)
   );
 
   tx_crc u_tx_crc (
@@ -205,11 +208,13 @@ module forth_fec #(
     .in_data_flit(stamp_data_flit),
     .in_seq(stamp_seq),
     .in_data(stamp_data),
+    .in_last(stamp_last),
     .out_valid(crc_valid),
     .out_beat(crc_beat),
     .out_data_flit(crc_data_flit),
     .out_seq(crc_seq),
-    .out_data(crc_data)
+    .out_data(crc_data),
+    .out_last(crc_last)
   );
 
   tx_ecc u_tx_ecc (
@@ -221,6 +226,7 @@ module forth_fec #(
     .in_data_flit(crc_data_flit),
     .in_seq(crc_seq),
     .in_data(crc_data),
+    .in_last(crc_last),
     .out_valid(ecc_valid),
     .out_beat(ecc_beat),
     .out_data_flit(ecc_data_flit),

@@ -11,12 +11,14 @@ module tx_crc
   input  logic [2:0]   in_beat,
   input  logic         in_data_flit,
   input  logic [9:0]   in_seq,
+  input  logic [7:0]   in_last,
   input  logic [255:0] in_data,
 
   output logic         out_valid,
   output logic [2:0]   out_beat,
   output logic         out_data_flit,
   output logic [9:0]   out_seq,
+  output logic         out_last,
   output logic [255:0] out_data
 );
 
@@ -52,10 +54,16 @@ module tx_crc
 
   // Shift the 18 covered bytes of beat 7 to the top of the beat. Leading zero
   // bytes leave a zero CRC unchanged, so the full-beat matrix serves for both.
+  // Each copy of in_last selects 32 bits of the beat.
+  logic [255:0] shifted;
   logic [255:0] tree_in;
   logic [63:0]  tree_out;
 
-  assign tree_in = in_beat == 3'd7 ? {in_data[LAST_BYTES*8-1:0], {LAST_PAD{1'b0}}} : in_data;
+  assign shifted = {in_data[LAST_BYTES*8-1:0], {LAST_PAD{1'b0}}};
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) tree_in[i] = in_last[i / 32] ? shifted[i] : in_data[i];
+  end
 
   // run the data tree
   always_comb begin
@@ -65,6 +73,7 @@ module tx_crc
   // stage 2 register
   logic         s2_valid;
   logic [2:0]   s2_beat;
+  logic         s2_last;
   logic         s2_data_flit;
   logic [9:0]   s2_seq;
   logic [255:0] s2_data;
@@ -85,6 +94,7 @@ module tx_crc
 
   always_ff @(posedge s2_gclk) begin
     s2_beat <= in_beat;
+    s2_last <= in_last[0];
     s2_data_flit <= in_data_flit;
     s2_seq <= in_seq;
     s2_data <= in_data;
@@ -106,7 +116,7 @@ module tx_crc
 
   always_comb begin
     if (s2_beat == 3'd0) crc_next = s2_partial;
-    else if (s2_beat == 3'd7) crc_next = s2_partial ^ last_fold;
+    else if (s2_last) crc_next = s2_partial ^ last_fold;
     else crc_next = s2_partial ^ full_fold;
   end
 
@@ -115,7 +125,7 @@ module tx_crc
 
   always_comb begin
     stage3_data = s2_data;
-    if (s2_beat == 3'd7) begin
+    if (s2_last) begin
       for (int n = 0; n < 8; n++) stage3_data[CRC_LSB + 8 * n +: 8] = crc_next[56 - 8 * n +: 8];
     end
   end
@@ -123,6 +133,7 @@ module tx_crc
   // stage 3 register
   logic         s3_valid;
   logic [2:0]   s3_beat;
+  logic         s3_last;
   logic         s3_data_flit;
   logic [9:0]   s3_seq;
   logic [255:0] s3_data;
@@ -142,6 +153,7 @@ module tx_crc
 
   always_ff @(posedge s3_gclk) begin
     s3_beat <= s2_beat;
+    s3_last <= s2_last;
     s3_data_flit <= s2_data_flit;
     s3_seq <= s2_seq;
     s3_data <= stage3_data;
@@ -150,6 +162,7 @@ module tx_crc
 
   assign out_valid = s3_valid;
   assign out_beat = s3_beat;
+  assign out_last = s3_last;
   assign out_data_flit = s3_data_flit;
   assign out_seq = s3_seq;
   assign out_data = s3_data;

@@ -11,6 +11,7 @@ module tx_ecc
   input  logic [2:0]   in_beat,
   input  logic         in_data_flit,
   input  logic [9:0]   in_seq,
+  input  logic         in_last,
   input  logic [255:0] in_data,
 
   output logic         out_valid,
@@ -108,7 +109,7 @@ module tx_ecc
 
   always_comb begin
     tree_in = in_data;
-    if (in_beat == 3'd7) tree_in[ECC_LSB +: 48] = '0;
+    if (in_last) tree_in[ECC_LSB +: 48] = '0;
   end
 
   // run the class trees
@@ -121,6 +122,7 @@ module tx_ecc
   // stage 4 register
   logic         s4_valid;
   logic [2:0]   s4_beat;
+  logic         s4_last;
   logic         s4_data_flit;
   logic [9:0]   s4_seq;
   logic [255:0] s4_data;
@@ -142,6 +144,7 @@ module tx_ecc
 
   always_ff @(posedge s4_gclk) begin
     s4_beat <= in_beat;
+    s4_last <= in_last;
     s4_data_flit <= in_data_flit;
     s4_seq <= in_seq;
     s4_data <= in_data;
@@ -202,7 +205,7 @@ module tx_ecc
 
   always_comb begin
     stage5_data = s4_data;
-    if (s4_beat == 3'd7) begin
+    if (s4_last) begin
       for (int i = 0; i < 3; i++) begin
         stage5_data[8 * check_lane(i) +: 8] = check_low[8 * i +: 8];
         stage5_data[8 * (check_lane(i) + 3) +: 8] = check_high[8 * i +: 8];

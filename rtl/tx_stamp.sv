@@ -31,6 +31,7 @@ module tx_stamp
   output logic [2:0]   stamp_beat,
   output logic         stamp_data_flit,
   output logic [9:0]   stamp_seq,
+  output logic [7:0]   stamp_last,
   output logic [255:0] stamp_data
 );
 
@@ -72,6 +73,7 @@ module tx_stamp
 
   logic       entry_valid;
   logic [2:0] entry_beat;
+  logic       entry_last;
 
   // arbitrate the slot at a flit boundary
   assign boundary = !host_active && !ctrl_active && retry_hold == 3'd0;
@@ -113,6 +115,8 @@ module tx_stamp
     if (host_beat) entry_beat = host_active ? host_count : 3'd0;
     else entry_beat = ctrl_active ? ctrl_count : 3'd0;
   end
+
+  assign entry_last = entry_beat == 3'd7;
 
   // update slot state
   always_ff @(posedge clk) begin
@@ -190,6 +194,28 @@ module tx_stamp
     s1_data <= w_tx_data;
   end
 
+  // register the data selects
+  // Copies of a select sit in separate blocks marked keep, because synthesis
+  // would otherwise merge them into one flop that drives every data bit.
+  logic [6:0] s1_payload;
+  logic       s1_body;
+  logic       s1_data_header;
+  logic       s1_ctrl_header;
+
+  for (genvar copy = 0; copy < 7; copy++) begin : g_payload
+    (* keep *) always_ff @(posedge clk) s1_payload[copy] <= host_beat;
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_last
+    (* keep *) always_ff @(posedge clk) stamp_last[copy] <= entry_last;
+  end
+
+  always_ff @(posedge clk) begin
+    s1_body <= host_beat && !entry_last;
+    s1_data_header <= host_beat && entry_last;
+    s1_ctrl_header <= !host_beat && entry_last;
+  end
+
   // stamp the link header into beat 7
   header_t data_header;
 
@@ -200,8 +226,11 @@ module tx_stamp
   end
 
   always_comb begin
-    stamp_data = s1_ctrl ? '0 : s1_data;
-    if (s1_beat == 3'd7) stamp_data[HDR_LSB +: 48] = s1_ctrl ? ctrl_header : data_header;
+    for (int i = 0; i < HDR_LSB; i++) stamp_data[i] = s1_data[i] && s1_payload[i / 32];
+    for (int i = HDR_LSB + 48; i < 256; i++) stamp_data[i] = s1_data[i] && s1_payload[(i - 48) / 32];
+    stamp_data[HDR_LSB +: 48] = (s1_data[HDR_LSB +: 48] & {48{s1_body}})
+                              | (data_header & {48{s1_data_header}})
+                              | (ctrl_header & {48{s1_ctrl_header}});
   end
 
   assign stamp_valid = s1_valid;
