@@ -42,7 +42,7 @@ setup:
 	  cp -f $(PLATFORM_DIR)/lib/NLDM/$$macro.lib build/mem/; \
 	done
 	@printf '%s\n' $(abspath $(FLOW_MACRO_LEFS)) > build/mem/macros.list
-	@for lib in $(notdir $(FLOW_SS_LIBS)); do \
+	@for lib in $(notdir $(FLOW_SS_LIBS) $(FLOW_REPAIR_LIBS)); do \
 	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > build/lib/$$lib; \
 	  else cp -f $(PLATFORM_DIR)/lib/NLDM/$$lib build/lib/$$lib; fi; \
 	done
@@ -84,7 +84,7 @@ place: scan
 flow: place
 
 # each check must fail on its bad input
-test-checks: place
+test-checks: setup
 	@$(PYTHON) tests/flow/run_checks.py
 
 clean-flow:

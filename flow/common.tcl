@@ -1,4 +1,4 @@
-# Flow helpers
+# Flow procedures
 
 set_thread_count $::env(FLOW_THREADS)
 set out_dir $::env(FLOW_OUT)
@@ -13,7 +13,7 @@ proc read_views {} {
 # Read the standard cells first so that ps and fF are the session's units.
 proc read_timing_views {} {
   suppress_message STA 1212
-  foreach lib [concat $::env(FLOW_SS_LIBS) $::env(FLOW_MACRO_LIBS)] { read_liberty $lib }
+  foreach lib [concat $::env(FLOW_SS_LIBS) $::env(FLOW_REPAIR_LIBS) $::env(FLOW_MACRO_LIBS)] { read_liberty $lib }
 }
 
 proc load_stage {name} {

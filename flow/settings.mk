@@ -3,7 +3,7 @@
 # platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export FLOW_MACROS := fakeram_256x128 fakeram7_64x256
 export FLOW_WITHDRAWN := fakeram7_256x256
 
@@ -12,6 +12,10 @@ FLOW_VTS := RVT LVT
 FLOW_LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 lib_version = $(if $(filter INVBUF,$(1)),220122,$(if $(filter SEQ,$(1)),220123,211120))
 export FLOW_SS_LIBS := $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),build/lib/asap7sc7p5t_$(group)_$(vt)_SS_nldm_$(call lib_version,$(group)).lib))
+
+# SLVT only for timing repair after placement
+FLOW_REPAIR_VTS := SLVT
+export FLOW_REPAIR_LIBS := $(foreach vt,$(FLOW_REPAIR_VTS),$(foreach group,$(FLOW_LIB_GROUPS),build/lib/asap7sc7p5t_$(group)_$(vt)_SS_nldm_$(call lib_version,$(group)).lib))
 export FLOW_MACRO_LIBS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lib)
 export FLOW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lef)
 
