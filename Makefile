@@ -26,6 +26,31 @@ CHECK_WITHDRAWN := $(PYTHON) scripts/check_withdrawn.py
 
 .PHONY: env help setup synth floorplan macros pdn scan place report flow test-checks clean-flow
 # model, sim and bench targets go here
+.PHONY: ci bench mutants early model test-model
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/forth_fec.toml
+
+# bench through the sign-off command
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# constraints and taps on the placed database
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_place.odb --out build/signoff/early
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath build/murphi)
+
+test-model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# the test command of continuous integration
+ci: test-model bench test-checks early
 
 help:
 	@echo "make setup        memory set and libraries under build/"
@@ -33,6 +58,10 @@ help:
 	@echo "make floorplan | macros | pdn | scan | place"
 	@echo "make flow         every stage through placement"
 	@echo "make test-checks  show that the project's checks fail on bad input"
+	@echo "make bench        the testbench through the sign-off command"
+	@echo "make early        sign-off's early check on the placed database"
+	@echo "make model        the Murphi protocol models (needs rumur)"
+	@echo "make ci           the test command of continuous integration"
 
 # memory set and run-time libraries
 setup:
