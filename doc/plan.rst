@@ -196,3 +196,85 @@ one cycle and reads in the next, whatever the gaps in ``e_rx_valid``.
 
 Every macro sits behind its wrapper, and chip enable is low when idle. Read
 data is used only in the cycle after its read.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (909 ps) clocks every unit but the ring node. It enters at the
+south-centre pin and feeds one tree. The SRAM clock pins hang on the register
+tree beside the flops that launch to and capture from them, because the
+macros need about 50 ps of hold on every input. Clock gates are placed by hand
+in the RTL through the ``clock_gate`` wrapper on the 256-bit pipeline
+registers, row staging and wide counters. Their enable comes from the stage
+valid or bank select, ORed with the unit reset where the gated registers have
+a reset value, and their SE pin is ``scan_en``.
+
+``ring_clk`` (10 ns) clocks the ring node alone and enters on the north edge.
+
+No ASAP7 scan flop has an asynchronous reset, so each reset pin passes a
+two-flop synchronizer in each clock and is registered once more per unit.
+Unit resets are synchronous and active high. The only crossings are the ring
+handshake (request with held index and data into ``core_clk``, acknowledge
+with held read data back) and the reset copies, each through ``sync_2ff``.
+Each is bounded by ``set_max_delay`` of one ``core_clk`` period with no hold
+check, never by clock groups.
+
+Every flop is a scan flop (``SDFHx1``, output QN only, so each chain inverts
+from flop to flop). The flow stitches eight ``core_clk`` chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one ``ring_clk`` chain
+(``scan_in[8]`` to ``scan_out[8]``) by location. No chain crosses a domain,
+and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is set from 53% utilization at 1.5:1, long from west to east.
+Utilization counts standard cells, taps and macros over the core area, as
+the floorplan and the sign-off placement check count it. The macros take
+16 x 16.72 x 84 + 2 x 33.25 x 46.8 = 25,584 um2. With the 7,145 um2 of cells
+of the first synthesis and about 330 um2 of taps, the core is
+(7,145 + 330 + 25,584) / 0.53 = 62,400 um2, or 306 x 204 um. The outline is
+fixed at RTL freeze from the cells measured then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - West third, north and south edges
+     - Reorder buffer, two banks of four 256x128 macros, pins facing the west port strip and the channel.
+   * - East third, north and south edges
+     - Replay buffer, two banks of four, with bank select, merge and ``e_tx`` registers between them beside the channel.
+   * - Middle third
+     - The receive delay pair, one macro above and one below the channel, with syndrome, locate and check logic around them. Ring node at the north centre.
+   * - Central channel, about 36 um
+     - The transmit bus west to east and the receive bus east to west, on M4 to M7 and over the macros on M6.
+   * - West and east edges
+     - ``w_`` and ``e_`` pins on M4 and M6 within the channel's height, ordered so that the two buses do not cross.
+   * - North and south edges
+     - ``r_``, ``ring_clk`` and ``ring_rst_n`` on the north, ``core_clk``, ``core_rst_n`` and ``scan_`` on the south, on M5.
+
+Macros stand 10 um apart within a bank, so their left-edge pins on M4 have a
+channel each. Each is oriented so that its pins face the logic that drives or
+reads it.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M5 and M6 over the core and the macros (the
+macros' own supplies are M4 stripes), and a mesh on M8 and M9 carries the
+block's supply pins. M7 carries signals and via landings only. The static
+drop limit is 2.5% per rail, with 3.0 mW for each 256x128 macro and 2.0 mW
+for each 64x256 macro as estimates.
+
+Timing constraints
+------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes, in
+ps and fF. In ``func`` the clocks are 909 ps and 10 ns with 30 ps setup and
+8 ps hold uncertainty, 5% early and late derates on cells and nets, and 10% on
+the macros, which have a typical view only. Port delays count from the mean
+clock arrival at the registers: 330 ps in and out on the west, 430 ps in and
+450 ps out on the east, 4.5 ns on the ring. In ``shift`` both clocks are
+10 ns, ``scan_en`` is 1, the resets are held inactive and the scan ports have
+3 ns in and out.
