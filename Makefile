@@ -50,7 +50,7 @@ test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 
 # the test command of continuous integration
-ci: test-model bench test-checks early
+ci: test-model bench mutants early test-checks
 
 help:
 	@echo "make setup        memory set and libraries under build/"
