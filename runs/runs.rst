@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is the worst setup
+slack of ``func`` at SS with 5% OCV and 30 ps uncertainty, ideal clocks,
+placement parasitics. Hold is at SS with ideal clocks. Overflow and DRC need
+global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Synthesis cells
+     - Placed instances
+   * - r01
+     - working tree before 1e34494
+     - placement
+     - -78.2
+     - -2,040
+     - not read
+     - not run
+     - not run
+     - 34,220
+     - 51,589
+     - 69,043
+   * - r02a
+     - working tree between 1e34494 and 9f51b79
+     - placement
+     - -67.6
+     - -5,462
+     - not read
+     - not run
+     - not run
+     - 34,290
+     - not kept
+     - 69,688
+   * - r02b
+     - working tree between 9f51b79 and 960be85
+     - placement
+     - -111.8
+     - -5,208
+     - +11.0
+     - not run
+     - not run
+     - 34,482
+     - 53,631
+     - 71,430
+   * - r03
+     - 70c8e5c
+     - placement
+     - -6.1
+     - -17.5
+     - not read
+     - not run
+     - not run
+     - 34,458
+     - 54,373
+     - 70,006
+
+Area is the placed design area (cells, taps and macros). Placed instances
+include about 11,600 taps and end caps and the repair buffers.
+
+Runs r02a and r02b were made by the flow while the window was being
+restructured, on RTL that was never committed. They showed that the window's
+retry search and the CRC stage's beat-7 select stayed the worst paths
+whatever repair did, which led to the RTL changes recorded in r01 and r03.
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: cell count, the reorder depth decision, and the
+  first placed paths.
+- ``r03_placement.rst``: placement within the slack target after the RTL
+  fixes.

@@ -10,29 +10,32 @@ CRC, puts flits back in order behind a gap and answers with ACKs and
 selective NAKs. It is one flat level, `forth_fec`, in ASAP7 at 1.1 GHz, with
 16 `fakeram_256x128` and 2 `fakeram7_64x256` macros.
 
-![placed layout](runs/r01_place.png)
+![placed layout](runs/r03_place.png)
 
-The picture is the first placement (run r01): reorder banks in the west
-third, replay banks in the east third, the receive delay pair in the middle,
-and the central channel that carries both buses.
+The picture is the placed design of run r03 (macros dark, flops grey, logic
+blue): reorder banks in the west third, replay banks in the east third, the
+receive delay pair in the middle, and the central channel that carries both
+buses.
 
 ## Targets and results
 
 | Target | Bound | Result | Source |
 |---|---|---|---|
-| New-flit throughput, transmit | at least 256 Gb/s | 265.1 Gb/s | bench `workload`, commit named in runs/runs.rst |
-| New-flit throughput, receive | at least 256 Gb/s | 265.1 Gb/s | bench `workload` |
-| Transmit latency | at most 8 cycles | 6 | bench `workload` |
-| Receive latency | at most 18 cycles | 17 | bench `workload` |
-| Retry latency | at most 5 cycles | 4 | bench `workload` |
-| core_clk at SS, 5% OCV, 30 ps uncertainty | 909 ps, placed slack no worse than -45 ps | -78.2 ps at placement | run r01 |
-| Instances | about 50,000 | 51,589 at synthesis | run r01 |
-| SLVT share | at most 35% | not measured yet | |
+| New-flit throughput, transmit | at least 256 Gb/s | 265.1 Gb/s | bench `workload`, commit 08e8f2e |
+| New-flit throughput, receive | at least 256 Gb/s | 265.1 Gb/s | bench `workload`, commit 08e8f2e |
+| Transmit latency | at most 8 cycles | 6 | bench `workload`, commit 08e8f2e |
+| Receive latency | at most 18 cycles | 17 | bench `workload`, commit 08e8f2e |
+| Retry latency | at most 5 cycles | 4 | bench `workload`, commit 08e8f2e |
+| core_clk 909 ps at SS, 5% OCV, 30 ps uncertainty | slack no worse than -45 ps at placement | -6.1 ps (5 endpoints, TNS -17.5 ps) | run r03, commit 70c8e5c |
+| Instances | about 50,000 | 54,373 cells at synthesis, 70,006 placed with taps and repair buffers | run r03 |
+| SLVT share | at most 35% | 0.3% of placed instances | run r03, own count |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
+| Hold at FF | no violation | not measured yet | |
 
-The bench figures come from the RTL simulation. Nothing here has been
-signed off: the design has not been routed, and `signoff` has been run only
-on its lock, design and bench groups.
+The bench figures come from RTL simulation and the timing from placement with
+ideal clocks. The design has not been through a clock tree or routing, and
+`signoff` has been run only on its lock, design, bench and mutants groups and
+in its early mode, so nothing here is signed off.
 
 ## Using the repository
 
@@ -58,4 +61,17 @@ Its limits are in `signoff/forth_fec.limits.toml` and the configuration is
 
 ## Status
 
-Open work is listed in the status section of `runs/runs.rst`.
+Closed: the full RTL of every unit with its 18 macros, the specification and
+review table, the reference and protocol models, a bench whose twelve runs
+pass through `signoff` (with mutants caught above the bars), and placement at
+909 ps within the slack target (run r03).
+
+Open:
+
+- Clock tree, routing, GDS and a whole `signoff run` in both modes.
+- Coverage in CI, gate-level runs of the bench, the scan shift simulation and
+  the four-state reset simulation.
+- The early sign-off check's `sdc` items where the specification's limits give
+  no port entry (scan outputs in func, clock pins, functional ports in shift),
+  listed in `signoff/pending`.
+- CI takes about 45 minutes, mostly placement, against an aim of 20.
