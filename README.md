@@ -50,7 +50,7 @@ in its early mode, so nothing here is signed off.
 `signoff` (the installed sign-off command) is a tool that the project needs.
 Its limits are in `signoff/forth_fec.limits.toml` and the configuration is
 `signoff/forth_fec.toml`. Items that do not pass yet are listed in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Documents
 
