@@ -21,14 +21,6 @@ report_tns -digits 1 > $summary
 report_wns -digits 1 >> $summary
 report_worst_slack -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
-set handle [open $summary a]
-foreach clock {core_clk ring_clk} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]
-  if {[llength $paths]} {
-    puts $handle "$clock worst setup slack [format %.1f [get_property [lindex $paths 0] slack]]"
-  }
-}
-close $handle
 sta::redirect_file_append_begin $summary
 report_design_area
 report_cell_usage

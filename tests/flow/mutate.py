@@ -39,12 +39,9 @@ def main():
         design.evalTclString("place_pin -pin_name w_tx_valid -layer M5 -location {20.0 %.3f} -pin_size {0.024 0.2}"
                              % (block.getDieArea().yMax() / dbu - 0.1))
     elif kind == "chain_break":
-        # cut the third core chain in the middle
-        net = block.findBTerm("scan_in[2]").getNet()
-        for _ in range(100):
-            flop = next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
-            net = flop.findITerm("QN").getNet()
-        flop.findITerm("SI").disconnect()
+        # cut one chain part way along
+        flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+        flops[len(flops) // 2].findITerm("SI").disconnect()
     elif kind == "supply_open":
         # leave one cell's ground pin unconnected
         inst = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))

@@ -33,6 +33,10 @@ def mutated(kind):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
+    if not os.path.isfile(PLACED):
+        print(f"test-checks: {PLACED} is missing, run make place first")
+        print("0 passed, 1 failed")
+        return 1
     cases = [
         ("withdrawn memory in a netlist", lambda: ([sys.executable, "scripts/check_withdrawn.py",
                                                    "tests/fixtures/withdrawn_netlist.v"], None),
