@@ -17,7 +17,8 @@ package flit_far_end_pkg;
     F_LOST,
     F_HEADER_SEQ,
     F_HEADER_SEQ_UNCORRECTABLE,
-    F_REPLACE
+    F_REPLACE,
+    F_SYMBOL_AT
   } fault_t;
 
   typedef struct {
@@ -190,6 +191,7 @@ package flit_far_end_pkg;
           k = HDR_BYTE + rnd(6);
           flit[8 * k +: 8] ^= nonzero();
         end
+        F_SYMBOL_AT: flit[8 * param +: 8] ^= nonzero();
         F_UNCORRECTABLE: flit = two_errors(flit, 256, 256);
         F_CRC: begin
           k = rnd(HDR_BYTE);

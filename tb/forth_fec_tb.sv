@@ -217,6 +217,9 @@ module forth_fec_tb;
   flit_t override_flit;
   int override_cycle = -100;
   bit override_after_reset;
+  bit watch_corrected;
+  int corrected_open [int];
+  int corrected_total = 0;
 
   // far-end delivery check
   int f_last = -1;
@@ -395,6 +398,10 @@ module forth_fec_tb;
     int diff;
     int latency;
     if (h.ftype != T_DATA) fail($sformatf("flit of type %0d on w_rx", h.ftype));
+    if (corrected_open.exists(h.seq)) begin
+      if (bad) fail($sformatf("flit seq %0d with correctable errors flagged w_rx_bad", h.seq));
+      corrected_open.delete(h.seq);
+    end
     if (bad) begin
       w_bad++;
       return;
@@ -566,6 +573,16 @@ module forth_fec_tb;
     if (!d.crc_good && h.ftype == T_DATA) mon_crc_fail++;
     if (h.ftype == T_DATA)
       for (int b = 0; b < 8; b++) erx_time[h.seq][b] = erx_beat_time[b];
+
+    // A correctable flit must get through on its first transmission
+    if (watch_corrected && h.ftype == T_DATA) begin
+      if (corrected_open.exists(h.seq))
+        fail($sformatf("flit seq %0d with correctable errors was sent again", h.seq));
+      if (d.symbols > 0 && !d.uncorrectable && d.crc_good) begin
+        corrected_open[h.seq] = cycle;
+        corrected_total++;
+      end
+    end
     if (d.crc_good && h.ftype == T_CTRL) erx_control_accept = cycle + CHECK_DEPTH;
     if (d.crc_good && h.ftype == T_DATA) erx_data_accept = cycle + CHECK_DEPTH;
     if (d.crc_good && h.ftype == T_CTRL && (h.field3 > 0 || h.goback)) begin
@@ -966,12 +983,18 @@ module forth_fec_tb;
     resent = etx_resent;
 
     // Correctable symbols, one and three per flit
+    watch_corrected = 1;
     note("single symbol errors");
     f2d.add_rule(T_DATA, -1, 0, 20, F_SYMBOL);
     wait_cycles(600);
     note("one symbol in each codeword");
     f2d.add_rule(T_DATA, -1, 0, 10, F_SYMBOL3);
     wait_cycles(400);
+
+    // Sweep one symbol over every byte, so every lane of every codeword is corrected
+    note("one symbol at each byte of the flit in turn");
+    for (int k = 0; k < 256; k++) f2d.add_rule(T_DATA, -1, 0, 1, F_SYMBOL_AT, k);
+    wait_cycles(2600);
 
     // A corrected header symbol must not slow the flit down
     note("corrected symbol in the link header");
@@ -984,6 +1007,12 @@ module forth_fec_tb;
     wait_cycles(800);
     foreach (header_fixed_seq[i])
       if (header_fixed_seq[i]) fail($sformatf("flit seq %0d with a corrected header never delivered", i));
+    note($sformatf("%0d flits with correctable errors, each delivered good without a resend",
+                   corrected_total - corrected_open.size()));
+    foreach (corrected_open[i]) fail($sformatf("flit seq %0d with correctable errors never delivered", i));
+    if (f2d.rules_left() > 0) fail("correctable faults never applied");
+    watch_corrected = 0;
+    corrected_open.delete();
 
     // Flit s uncorrectable, s+1 clean
     note("uncorrectable flit followed by a clean one");
@@ -1177,7 +1206,7 @@ module forth_fec_tb;
 
   // Resend rules with the transmit side quiet
   task automatic window_rules();
-    int base, mark, accept, value, dup_accept;
+    int base, mark, accept, value, dup_accept, first_accept, resent_start;
     int found;
     int none [$];
     counters_t count_start, count_end;
@@ -1193,12 +1222,24 @@ module forth_fec_tb;
     wait_cycles(800);
     if (fe.expected != ((base + 10) & 1023)) fail("far end did not receive the ten flits");
     read_counters(count_start);
+    resent_start = etx_resent_seq.size();
 
-    // ACK and NAK of one flit, the ACK wins
+    // ACK and NAK of one flit, the ACK wins and base+3 goes within the retry bound
     mark = etx_resent_seq.size();
+    erx_control_accept = -1;
     fe.extra.push_back(make_flit('0, make_header(T_CTRL, base + 2, base + 2, 3)));
+    while (erx_control_accept < 0) wait_cycles(1);
+    accept = erx_control_accept;
+    while (cycle < accept) wait_cycles(1);
+    if (etx_active || host_last_accept >= accept - 10 || etx_last_valid >= accept - 1)
+      fail("transmit side was not idle when the ACK and NAK were accepted");
     wait_cycles(700);
     expect_resent(mark, {base + 3, base + 4}, "ACK to base+2 with NAK of base+2 to base+4");
+    if (etx_resent_seq.size() > mark) begin
+      value = etx_resent_cycle[mark] - accept;
+      note($sformatf("first retried beat %0d cycles after acceptance", value));
+      if (value > 5) fail($sformatf("retry latency %0d above 5 for the flit after the ACK", value));
+    end
 
     // NAK of released flits
     mark = etx_resent_seq.size();
@@ -1211,6 +1252,26 @@ module forth_fec_tb;
     fe.extra.push_back(make_flit('0, make_header(T_CTRL, base + 2, base + 6, 1, 1)));
     wait_cycles(700);
     expect_resent(mark, {base + 6, base + 7, base + 8, base + 9}, "go-back-N from base+6");
+
+    // NAK of base+3 to base+5, then an ACK to base+4 in the next flit slot
+    mark = etx_resent_seq.size();
+    erx_control_accept = -1;
+    fe.extra.push_back(make_flit('0, make_header(T_CTRL, base + 2, base + 3, 3)));
+    fe.extra.push_back(make_flit('0, make_header(T_CTRL, base + 4, 0, 0)));
+    while (erx_control_accept < 0) wait_cycles(1);
+    first_accept = erx_control_accept;
+    erx_control_accept = -1;
+    while (erx_control_accept < 0) wait_cycles(1);
+    accept = erx_control_accept;
+    if (accept - first_accept != 8) fail($sformatf("ACK accepted %0d cycles after the NAK, expected 8", accept - first_accept));
+    wait_cycles(700);
+    expect_resent(mark, {base + 3, base + 5}, "ACK to base+4 while base+4 waits for its retry");
+
+    // a released flit may still go only if its retry was taken by the ACK's cycle
+    for (int i = mark; i < etx_resent_seq.size(); i++)
+      if (((base + 4 - etx_resent_seq[i]) & 1023) < 2 && etx_resent_cycle[i] > accept + 2)
+        fail($sformatf("released flit %0d resent %0d cycles after the ACK", etx_resent_seq[i],
+                       etx_resent_cycle[i] - accept));
 
     // replay timer from the last move of ack_base
     mark = etx_resent_seq.size();
@@ -1232,7 +1293,7 @@ module forth_fec_tb;
     read_counters(count_end);
     if (((count_end[6] - count_start[6]) & 'hFFFF) != 2)
       fail($sformatf("CNT_GOBACK moved by %0d, expected 2", (count_end[6] - count_start[6]) & 'hFFFF));
-    expect_counters(count_start, count_end, 0, 0, 0, -1, 3, etx_resent_seq.size() - mark + 6);
+    expect_counters(count_start, count_end, 0, 0, 0, -1, 4, etx_resent_seq.size() - resent_start);
 
     // a duplicate brings an ACK soon
     mark = etx_ack_seq.size();
@@ -1320,8 +1381,8 @@ module forth_fec_tb;
     foreach (etx_init_type[i]) if (etx_init_type[i] == T_CFM) confirms--;
     if (confirms != -1) fail("answer while up not confirmed once");
 
-    note("block resets; a stale answer, then first answer and confirmation lost");
-    f2d.add_rule(T_ANS, -1, 0, 1, F_LOST);
+    note("block resets; a stale answer, then six answers and the first confirmation lost");
+    f2d.add_rule(T_ANS, -1, 0, 6, F_LOST);
     d2f.add_rule(T_CFM, -1, 0, 1, F_LOST);
     old_epoch = etx_request_epoch;
     override_flit = make_flit('0, make_header(T_ANS, fe.next_seq, DEPTH, old_epoch));
@@ -1330,14 +1391,21 @@ module forth_fec_tb;
     op = OP_NOT_READY;
     for (int tries = 0; tries < 10 && op == OP_NOT_READY; tries++) ring_access(OP_READ, R_STATUS, 0, op, value);
     if (op != OP_READ_DATA || (value & 7) != 2) fail($sformatf("STATUS reads 0x%04h while requesting", value));
+    ring_expect(R_INIT_INTERVAL, 64);
+
+    // Change the interval while requesting and check the spacing of requests
+    ring_write(R_INIT_INTERVAL, 100);
+    mark = cycle;
     wait_link(20000);
+    count = init_spacing(T_REQ, mark, low, high);
+    note($sformatf("block sent %0d requests after INIT_INTERVAL 100, spaced %0d to %0d cycles", count, low, high));
+    if (count < 3 || low < 92 || high > 108) fail("requests not spaced by INIT_INTERVAL");
     if (etx_request_epoch != ((old_epoch + 1) & 255))
       fail($sformatf("block requested with epoch %0d after a core reset, before it was %0d", etx_request_epoch,
                      old_epoch));
     foreach (etx_init_type[i])
       if (etx_init_type[i] == T_CFM && etx_init_cycle[i] >= override_cycle && etx_init_cycle[i] < override_cycle + 300)
         fail("block confirmed an answer carrying the epoch from before its reset");
-    ring_expect(R_INIT_INTERVAL, 64);
     ring_read(R_CNT_LINK_INIT, value);
     if (value != 1) fail($sformatf("CNT_LINK_INIT reads %0d after one initialization", value));
     if (f2d.rules_left() > 0 || d2f.rules_left() > 0) fail("initialization faults never applied");
