@@ -6,7 +6,9 @@ requirements and the plan, and later by a second reading of the plan against
 the requirements. Each finding below gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument. R12 to R16 come from the second
-reading, in which nothing was run.
+reading, in which nothing was run. R17 and R18 were found by the message
+protocol model after the initialization exchange was added, and reviewed the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,13 @@ reading, in which nothing was run.
      - The fate of the host's unspent credits at re-initialization was open, so the host could overrun the reorder depth or lose credits at each re-initialization.
      - Credits are void when ``w_link_up`` falls, and the full depth is granted afresh after it rises.
      - ``init`` and ``reset`` (credit accounting across re-initialization).
+   * - R17
+     - serious
+     - Both ends reset and the first request of one end is lost. The other end takes the answer, confirms, comes up and sends data. The late request then empties its replay buffer, and that data is lost.
+     - An answer has ``goback`` set while its sender is still requesting. The end that takes such an answer also answers, and stays down until a request arrives and is confirmed.
+     - Message protocol model (the check fails with the rule switched off); the window's unit testbench. No bench run loses the first request at power-on yet.
+   * - R18
+     - serious
+     - A core reset while an answer to the earlier request is still on the fiber. The stale answer completes the new exchange, the far end never re-bases, and flit 0 is taken as a duplicate and acknowledged though never delivered.
+     - A request carries an 8-bit initialization epoch that advances at every core reset, the answer echoes it, and a requesting end ignores an answer with another epoch.
+     - ``init`` (a stale answer after a block reset, epoch step checked); message protocol model.
