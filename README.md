@@ -74,4 +74,6 @@ Open:
 - The early sign-off check's `sdc` items where the specification's limits give
   no port entry (scan outputs in func, clock pins, functional ports in shift),
   listed in `signoff/pending`.
-- CI takes about 45 minutes, mostly placement, against an aim of 20.
+- CI takes about 40 minutes, mostly placement, against an aim of 20. A clean
+  clone of commit 08d80d8 with an empty HOME ran `.ci/run` to the end and
+  repeated r03 exactly (-6.1 ps, TNS -17.5 ps).
