@@ -130,3 +130,18 @@ report: place
 	@$(call STAGE,5_report) --inputs flow/report.tcl $(FLOW_OUT)/5_place.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/reports/5_place_summary.txt -- $(ORFLOW) flow/report.tcl
 	@head -8 $(FLOW_OUT)/reports/5_place_summary.txt
+
+.PHONY: cts grt
+
+# clock tree and timing repair
+cts: place
+	@$(call STAGE,6_cts) --inputs flow/common.tcl flow/cts.tcl $(FLOW_OUT)/5_place.odb $(SDC) \
+	  --outputs $(FLOW_OUT)/6_cts.odb -- $(ORFLOW) flow/cts.tcl
+	@head -8 $(FLOW_OUT)/reports/6_cts_clock.txt
+
+# global route and congestion
+grt: cts
+	@$(call STAGE,7_grt) --inputs flow/common.tcl flow/grt.tcl $(FLOW_OUT)/6_cts.odb $(SDC) \
+	  --outputs $(FLOW_OUT)/7_grt.odb $(FLOW_OUT)/reports/7_grt_congestion.rpt -- $(ORFLOW) flow/grt.tcl
+	@$(ORPY) scripts/congestion_map.py $(FLOW_OUT)/7_grt.odb $(LOGS)/7_grt.log $(FLOW_OUT)/reports/7_grt_congestion.rpt \
+	  $(FLOW_OUT)/reports/7_grt_congestion.txt $(FLOW_OUT)/7_grt_congestion.png

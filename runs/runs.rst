@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, newest last. Timing is the worst setup
 slack of ``func`` at SS with 5% OCV and 30 ps uncertainty, ideal clocks,
-placement parasitics. Hold is at SS with ideal clocks. Overflow and DRC need
-global and detailed routing, which no run has reached yet.
+placement parasitics. Hold is at SS with ideal clocks. Overflow needs global
+routing and DRC detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,17 @@ global and detailed routing, which no run has reached yet.
      - 34,458
      - 54,373
      - 70,006
+   * - r04
+     - 70c8e5c placement, trial stages
+     - global route
+     - -854.7
+     - -137,311
+     - -445.2 (SS)
+     - 5,562
+     - not run
+     - 35,350 after the tree
+     - 54,373
+     - 77,327 after the tree
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -80,3 +91,5 @@ Records
   first placed paths.
 - ``r03_placement.rst``: placement within the slack target after the RTL
   fixes.
+- ``r04_cts_grt_trial.rst``: the first clock tree and global route, with the
+  congestion map and the clock arrivals.

@@ -1,0 +1,48 @@
+# Global route
+source flow/common.tcl
+
+load_stage 6_cts
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_parasitics
+check_constraints
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# route signals and clocks on M2 to M7
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+  -clock $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.5
+
+# Keep the result when overflow remains, so that the congestion report can
+# be read. The extra rip-up passes take about a minute each on this block and
+# are capped at ten.
+set start [clock seconds]
+global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -congestion_iterations 10 \
+  -allow_congestion -verbose
+puts "grt: global route [expr {[clock seconds] - $start}] s"
+if {![file exists $report_dir/7_grt_congestion.rpt]} {
+  close [open $report_dir/7_grt_congestion.rpt w]
+}
+
+# slack on the routed estimate
+estimate_parasitics -global_routing
+report_stage 7_grt
+set timing $report_dir/7_grt_timing.txt
+report_tns -min -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+puts "7_grt: [exec cat $timing]"
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/7_grt_hold_paths.txt
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 \
+  > $report_dir/7_grt_worst_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/7_grt_electrical.txt
+sta::redirect_file_begin $report_dir/7_grt_clock.txt
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+sta::redirect_file_end
+
+save_stage 7_grt
