@@ -68,7 +68,9 @@ pass through `signoff` (with mutants caught above the bars), and placement at
 
 Open:
 
-- Clock tree, routing, GDS and a whole `signoff run` in both modes.
+- Clock tree, routing, GDS and a whole `signoff run` in both modes. A first
+  trial of the clock tree and global route (run r04) left -53.3 ps after the
+  tree and 5,562 overflow at the replay end of the channel.
 - Coverage in CI, gate-level runs of the bench, the scan shift simulation and
   the four-state reset simulation.
 - The early sign-off check's `sdc` items where the specification's limits give
