@@ -5,7 +5,7 @@ Forth-FEC is one flat level, ``forth_fec``, with about 50,000 instances and 18
 SRAM macros in ASAP7, clocked at 1.1 GHz. It stamps, protects and replays
 flits going east to the fiber, and corrects, checks and reorders flits coming
 west to the host. What the ports and registers do is given in the interface
-specification (doc/interface.rst). This page is the plan behind it: units,
+specification. This page is the plan behind it: units,
 pipelines, memories, clocks, resets and floorplan.
 
 Units
