@@ -174,7 +174,6 @@ module forth_fec #(
   tx_stamp u_tx_stamp (
     .clk(core_clk),
     .rst(rst_tx),
-    .scan_en(scan_en),
     .w_tx_valid(w_tx_valid),
     .w_tx_ready(w_tx_ready),
     .w_tx_sof(w_tx_sof),

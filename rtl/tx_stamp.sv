@@ -5,7 +5,6 @@ module tx_stamp
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   input  logic         w_tx_valid,
   output logic         w_tx_ready,
@@ -181,16 +180,10 @@ module tx_stamp
     s1_beat <= entry_beat;
   end
 
-  logic s1_gclk;
-
-  clock_gate u_s1_gate (
-    .clk(clk),
-    .en(host_beat),
-    .scan_en(scan_en),
-    .gclk(s1_gclk)
-  );
-
-  always_ff @(posedge s1_gclk) begin
+  // Load the data in every cycle. A clock gate here would take its enable
+  // straight from w_tx_valid, and the gate's early clock leaves that path
+  // short of the west input budget. The payload selects mask idle beats.
+  always_ff @(posedge clk) begin
     s1_data <= w_tx_data;
   end
 
