@@ -103,7 +103,7 @@ same way.
      - serious
      - Both ends reset and the first request of one end is lost. The other end takes the answer, confirms, comes up and sends data. The late request then empties its replay buffer, and that data is lost.
      - An answer has ``goback`` set while its sender is still requesting. The end that takes such an answer also answers, and stays down until a request arrives and is confirmed.
-     - Message protocol model (the check fails with the rule switched off); the window's unit testbench. No bench run loses the first request at power-on yet.
+     - ``init`` (far-end requests lost at power-on until the block confirms, block requests lost after both ends reset together, no flit lost either way); message protocol model (the check fails with the rule switched off); the window's unit testbench.
    * - R18
      - serious
      - A core reset while an answer to the earlier request is still on the fiber. The stale answer completes the new exchange, the far end never re-bases, and flit 0 is taken as a duplicate and acknowledged though never delivered.

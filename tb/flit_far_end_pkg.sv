@@ -39,6 +39,7 @@ package flit_far_end_pkg;
     beat_t line_data [1024];
     int drop_from = -1;
     int drop_to = -1;
+    int lose_type = -1;
 
     // Flit being assembled at the input
     beat_t beats [8];
@@ -138,7 +139,10 @@ package flit_far_end_pkg;
       key = h.ftype * 1024 + h.seq;
       occurrence = seen.exists(key) ? seen[key] + 1 : 1;
       seen[key] = occurrence;
-      if (take_rule(h, occurrence, hit)) begin
+      if (h.ftype == lose_type) begin
+        fault = F_LOST;
+        if (verbose) $display("%s: F_LOST on %s, every flit of its type", name, header_text(h));
+      end else if (take_rule(h, occurrence, hit)) begin
         fault = hit.fault;
         if (verbose) $display("%s: %s on %s, transmission %0d", name, fault.name(), header_text(h), occurrence);
       end else if (h.ftype == T_DATA) begin

@@ -199,6 +199,8 @@ module forth_fec_tb;
   int etx_ack_seq [$];
   int etx_ack_cycle [$];
   int etx_request_epoch = -1;
+  bit etx_requesting = 1;
+  int etx_unflagged = -1;
   int etx_init_type [$];
   int etx_init_cycle [$];
 
@@ -223,6 +225,7 @@ module forth_fec_tb;
 
   // far-end delivery check
   int f_last = -1;
+  bit lossless;
 
   // Figures
   int tx_latency_max = 0;
@@ -263,6 +266,8 @@ module forth_fec_tb;
     if (core_zone && !core_rst_n) begin
       ack_coalesce_now = 16;
       host_credits = 0;
+      etx_requesting = 1;
+      etx_unflagged = -1;
       if (link_seen) begin
         link_seen = 0;
         link_falls++;
@@ -408,7 +413,7 @@ module forth_fec_tb;
     end
     if (fe.seq_of_index.exists(w_last + 1) && fe.seq_of_index[w_last + 1] == h.seq) begin
       index = w_last + 1;
-    end else if (w_epoch) begin
+    end else if (w_epoch && !lossless) begin
       for (int i = w_last + 1; i < fe.source_index; i++)
         if (fe.seq_of_index[i] == h.seq) begin
           index = i;
@@ -524,6 +529,18 @@ module forth_fec_tb;
         if (h.ftype == T_CFM && h.field3 != 0) fail($sformatf("confirmation with field3 %0d", h.field3));
         if (h.ftype == T_ANS && h.field3 != fe.epoch)
           fail($sformatf("answer carries epoch %0d, the far end's request carried %0d", h.field3, fe.epoch));
+
+        // Judge the answer flag by the block's own requesting
+        if (h.ftype == T_ANS && h.goback && !etx_requesting) fail("answer flagged after the block confirmed");
+        if (h.ftype == T_ANS && !h.goback && etx_requesting && etx_unflagged < 0) etx_unflagged = etx_time[0];
+        if (h.ftype == T_CFM) begin
+          // An answer built in the cycle that the block takes the far end's answer
+          // is already unflagged and leaves just ahead of the confirmation.
+          if (etx_unflagged >= 0 && etx_time[0] - etx_unflagged > 40)
+            fail($sformatf("answer at cycle %0d not flagged while the block was still requesting", etx_unflagged));
+          etx_requesting = 0;
+          etx_unflagged = -1;
+        end
         if (h.ftype >= T_REQ) begin
           etx_init_type.push_back(h.ftype);
           etx_init_cycle.push_back(etx_time[0]);
@@ -616,7 +633,7 @@ module forth_fec_tb;
       flit = fe.delivered.pop_front();
       index = payload_index(flit);
       if (get_byte(flit, 8) != 0) fail("far end received a flit of the wrong stream");
-      if (index != f_last + 1 && !(fe.epoch_break && index > f_last))
+      if (index != f_last + 1 && !(fe.epoch_break && index > f_last && !lossless))
         fail($sformatf("far end received host flit %0d after %0d", index, f_last));
       if (index >= host_next) fail($sformatf("far end received host flit %0d never sent", index));
       diff = first_difference(flit, host_payload(index), HDR_BYTE);
@@ -919,6 +936,21 @@ module forth_fec_tb;
     end
     return count;
   endfunction
+
+  function automatic int init_between(int ftype, int from_cycle, int to_cycle);
+    int count = 0;
+    foreach (etx_init_type[i])
+      if (etx_init_type[i] == ftype && etx_init_cycle[i] >= from_cycle && etx_init_cycle[i] < to_cycle) count++;
+    return count;
+  endfunction
+
+  // Lose every request on one fiber until one end has taken an answer
+  task automatic lose_requests(fiber line, bit until_block_confirms, output int released);
+    line.lose_type = T_REQ;
+    while (until_block_confirms ? etx_requesting : fe.requesting) wait_cycles(1);
+    line.lose_type = -1;
+    released = cycle;
+  endtask
 
   // Saturated error-free traffic and the figures
   task automatic test_workload();
@@ -1336,10 +1368,28 @@ module forth_fec_tb;
 
   // Initialization with lost answers and confirmations
   task automatic test_init();
-    int count, low, high, mark, confirms, value, op, old_epoch;
+    int count, low, high, mark, confirms, value, op, old_epoch, released, rises, dropped;
     counters_t values;
-    start_up();
+
+    // Power on with the far end's requests lost until the block confirms
+    lossless = 1;
+    fork
+      start_up();
+      lose_requests(f2d, 1, released);
+    join
+    note($sformatf("far-end requests lost until cycle %0d, block answers before and after: %0d and %0d", released,
+                   init_between(T_ANS, 0, released), init_between(T_ANS, released, cycle)));
+    if (init_between(T_ANS, 0, released + fiber_cycles) != 0)
+      fail("block answered before any far-end request reached it");
+    if (link_rises != 1) fail($sformatf("w_link_up rose %0d times at power-on, expected 1", link_rises));
+    if (fe.dropped_link_down != 0)
+      fail($sformatf("far end dropped %0d flits from the block before its link was up", fe.dropped_link_down));
+    ring_expect(R_CNT_LINK_INIT, 1);
     wait_cycles(1000);
+    note($sformatf("in order from power-on: %0d host flits at the far end, %0d far flits at the host", f_last + 1,
+                   w_last + 1));
+    if (f_last < 50 || w_last < 50) fail("too few flits delivered after power-on");
+    lossless = 0;
 
     note("far end resets; first answer and first confirmation lost");
     d2f.add_rule(T_ANS, -1, 0, 1, F_LOST);
@@ -1428,6 +1478,29 @@ module forth_fec_tb;
     fe.hold_ack = 0;
     ring_write(R_REPLAY_TIMER, 1024);
     wait_cycles(2000);
+    drain_and_check();
+
+    note("both ends reset together; block requests lost until the far end takes an answer");
+    lossless = 1;
+    rises = link_rises;
+    dropped = fe.dropped_link_down;
+    fe.start_seq = 300;
+    core_reset_pulse(core_reset_min());
+    fe.reset();
+    mark = cycle;
+    host_enable = 1;
+    fe.source_hold = 0;
+    lose_requests(d2f, 0, released);
+    wait_link(20000);
+    note($sformatf("block requests lost until cycle %0d, %0d answers before that, link up at cycle %0d", released,
+                   init_between(T_ANS, mark, released), up_cycle));
+    if (init_between(T_ANS, mark, released) == 0) fail("block never answered while its requests were lost");
+    if (link_rises - rises != 1)
+      fail($sformatf("w_link_up rose %0d times after the reset, expected 1", link_rises - rises));
+    if (fe.dropped_link_down != dropped)
+      fail($sformatf("far end dropped %0d flits from the block before its link was up", fe.dropped_link_down - dropped));
+    ring_expect(R_CNT_LINK_INIT, 1);
+    wait_cycles(1500);
     drain_and_check();
   endtask
 
