@@ -5,8 +5,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/settings.mk
+include flow/checks.mk
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
 export TMPDIR ?= /tmp
@@ -26,7 +28,7 @@ CHECK_WITHDRAWN := $(PYTHON) scripts/check_withdrawn.py
 
 .PHONY: env help setup synth floorplan macros pdn scan place report flow test-checks clean-flow
 # model, sim and bench targets go here
-.PHONY: ci bench mutants early model test-model
+.PHONY: ci bench mutants coverage early model test-model
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/forth_fec.toml
@@ -37,6 +39,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 # constraints and taps on the placed database
 early: place
@@ -50,7 +55,7 @@ test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 
 # the test command of continuous integration
-ci: test-model bench mutants early test-checks
+ci: test-model bench mutants coverage early test-checks test-own
 
 help:
 	@echo "make setup        memory set and libraries under build/"
@@ -59,6 +64,9 @@ help:
 	@echo "make flow         every stage through placement"
 	@echo "make test-checks  show that the project's checks fail on bad input"
 	@echo "make bench        the testbench through the sign-off command"
+	@echo "make coverage     line and branch coverage of the testbench"
+	@echo "make cts | grt | route | final | gds"
+	@echo "make signoff      the flow to GDS, the sign-off command and the own checks"
 	@echo "make early        sign-off's early check on the placed database"
 	@echo "make model        the Murphi protocol models (needs rumur)"
 	@echo "make ci           the test command of continuous integration"
@@ -71,7 +79,7 @@ setup:
 	  cp -f $(PLATFORM_DIR)/lib/NLDM/$$macro.lib build/mem/; \
 	done
 	@printf '%s\n' $(abspath $(FLOW_MACRO_LEFS)) > build/mem/macros.list
-	@for lib in $(notdir $(FLOW_SS_LIBS) $(FLOW_REPAIR_LIBS)); do \
+	@for lib in $(notdir $(FLOW_SS_LIBS) $(FLOW_REPAIR_LIBS) $(FLOW_FF_LIBS)); do \
 	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > build/lib/$$lib; \
 	  else cp -f $(PLATFORM_DIR)/lib/NLDM/$$lib build/lib/$$lib; fi; \
 	done
@@ -86,7 +94,7 @@ synth: setup
 	@grep -E "Number of cells|Chip area" $(FLOW_OUT)/reports/synth_stat.txt | tail -2
 
 floorplan: synth
-	@$(call STAGE,1_floorplan) --inputs flow/common.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_OUT)/synth.v $(SDC) \
+	@$(call STAGE,1_floorplan) --inputs flow/common.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_OUTLINE) $(FLOW_OUT)/synth.v $(SDC) \
 	  --outputs $(FLOW_OUT)/1_floorplan.odb -- $(ORFLOW) flow/floorplan.tcl
 
 macros: floorplan
@@ -115,6 +123,11 @@ flow: place
 # each check must fail on its bad input
 test-checks: setup
 	@$(PYTHON) tests/flow/run_checks.py
+
+# the own sign-off checks on the placed design, each also on a bad input
+.PHONY: test-own
+test-own: place
+	@$(MAKE) --no-print-directory test-own-checks CHECKS_NETLIST=$(FLOW_OUT)/5_place.v CHECKS_ODB=$(FLOW_OUT)/5_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
@@ -145,3 +158,45 @@ grt: cts
 	  --outputs $(FLOW_OUT)/7_grt.odb $(FLOW_OUT)/reports/7_grt_congestion.rpt -- $(ORFLOW) flow/grt.tcl
 	@$(ORPY) scripts/congestion_map.py $(FLOW_OUT)/7_grt.odb $(LOGS)/7_grt.log $(FLOW_OUT)/reports/7_grt_congestion.rpt \
 	  $(FLOW_OUT)/reports/7_grt_congestion.txt $(FLOW_OUT)/7_grt_congestion.png
+
+.PHONY: route final gds freeze-outline
+
+# outline at 53% utilization from the placed cells, for RTL freeze
+freeze-outline:
+	$(ORPY) scripts/freeze_outline.py $(FLOW_OUT)/5_place.odb $(FLOW_OUTLINE)
+
+# detailed route and antenna repair
+route: grt
+	@$(call STAGE,8_route) --inputs flow/common.tcl flow/route.tcl $(FLOW_OUT)/7_grt.odb \
+	  --outputs $(FLOW_OUT)/8_route.odb -- $(ORFLOW) flow/route.tcl
+	@cat $(FLOW_OUT)/reports/8_route_summary.txt
+
+# fill, netlist, DEF, parasitics and final timing
+final: route
+	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+	  --outputs $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef \
+	  -- $(ORFLOW) flow/final.tcl
+	@$(CHECK_WITHDRAWN) $(FLOW_OUT)/final.v
+	@head -8 $(FLOW_OUT)/reports/final_timing.txt
+
+# stream the layout with the kit's cell layouts
+KLAYOUT ?= klayout
+gds: final
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+	  --reference-dir $(FLOW_OUT)
+	@$(call STAGE,gds) --inputs $(FLOW_OUT)/final.def $(FLOW_OUT)/klayout.lyt \
+	  --outputs $(FLOW_OUT)/final.gds -- env GDS_ALLOW_EMPTY='$(FLOW_GDS_EMPTY)' $(KLAYOUT) -zz \
+	  -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(FLOW_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$(FLOW_OUT)/final.gds -rd tech_file=$(FLOW_OUT)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	@ls -la $(FLOW_OUT)/final.gds
+
+.PHONY: signoff
+
+# Build to GDS, run the sign-off command, then the own checks. The own checks
+# run whatever the command's verdict, and the target fails if either failed.
+signoff: gds
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/forth_fec || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

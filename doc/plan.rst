@@ -201,13 +201,27 @@ Clocks, resets and crossings
 ----------------------------
 
 ``core_clk`` (909 ps) clocks every unit but the ring node. It enters at the
-south-centre pin and feeds one tree. The SRAM clock pins hang on the register
-tree beside the flops that launch to and capture from them, because the
-macros need about 50 ps of hold on every input. Clock gates are placed by hand
-in the RTL through the ``clock_gate`` wrapper on the 256-bit pipeline
-registers, row staging and wide counters. Their enable comes from the stage
-valid or bank select, ORed with the unit reset where the gated registers have
-a reset value, and their SE pin is ``scan_en``.
+south-centre pin and feeds one tree. Clock gates are placed by hand in the RTL
+through the ``clock_gate`` wrapper on the 256-bit pipeline registers, row
+staging and wide counters. Their enable comes from the stage valid or bank
+select, ORed with the unit reset where the gated registers have a reset value,
+and their SE pin is ``scan_en``. The input register of the transmit path has
+no gate, because a gate there would take its enable straight from
+``w_tx_valid`` and its early clock leaves that path short of the west budget.
+
+The tree builder clocks the gates from a short tree of their own, so the
+registers behind a gate arrive up to about 100 ps ahead of the ungated ones.
+After the tree is built, the flow puts BUFx2 cells ahead of each gate's clock
+pin until its registers' mean arrival at the slow corner is within 10 ps of
+the ungated registers' mean. A later gate clock also eases the gating checks.
+
+The SRAM clock pins are taken off the clock before the tree, because the
+tree builder would otherwise give them a tree of their own, clocked well
+ahead of the registers around them. Afterwards each one hangs on an ungated
+leaf near its pin whose registers arrive when the flops that launch to and
+capture from that macro do, and it gets BUFx2 cells ahead of it if it is still
+more than 10 ps early. The macros need about 50 ps of hold on every input,
+which hold repair provides at the fast corner.
 
 ``ring_clk`` (10 ns) clocks the ring node alone and enters on the north edge.
 

@@ -21,6 +21,22 @@ proc load_stage {name} {
   read_timing_views
 }
 
+# Time setup at the slow corner and hold at both. The installed fast view of
+# the RVT simple gates is a later release whose XOR and XNOR arcs do not match
+# the slow view's, so those cells keep their slow delays at the fast corner.
+proc load_stage_corners {name} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach lib [concat $::env(FLOW_SS_LIBS) $::env(FLOW_REPAIR_LIBS) $::env(FLOW_MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FLOW_FF_LIBS) $::env(FLOW_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::out_dir/$name.odb
+}
+
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.

@@ -1,10 +1,7 @@
 # Clock tree
 source flow/common.tcl
 
-# The installed fast view of the RVT simple gates is a later release whose XOR
-# and XNOR arcs differ from the slow view, so hold is repaired at the slow
-# corner with the constraints' hold uncertainty.
-load_stage 5_place
+load_stage_corners 5_place
 read_sdc constraints/func.sdc
 set_parasitics
 check_constraints
@@ -23,6 +20,56 @@ proc is_register {inst} {
 
 proc elapsed {start} {
   expr {[clock seconds] - $start}
+}
+
+# Walk a clock net down through the tree's buffers to its sinks.
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# core_clk arrival at a pin at the slow corner, ps, midway between early and late
+proc slow_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get $times core_clk slow] * 1e12}
+}
+
+proc mean_arrival {iterms} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [slow_arrival $iterm]}] }
+  expr {$sum / max(1, [llength $iterms])}
+}
+
+# Put a buffer between a clock pin and its net, at the pin's cell.
+proc delay_clock_pin {iterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_DELAY_BUFFER)] $name]
+  set net [$iterm getNet]
+  set delayed [odb::dbNet_create $block ${name}_clk]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
 # Buffer scan_en. Case analysis makes the net constant, and repair_design skips
@@ -72,27 +119,69 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -apply_ndr none
 puts "cts: tree built in [elapsed $start] s"
 
-# Collect the leaf nets of core_clk that pass no clock gate. A memory must
-# never be put behind a gate, whose enable belongs to other registers.
-set leaves {}
-set queue [list [[$block findBTerm core_clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend queue $output }
-    } elseif {[is_register $inst]} {
-      incr sinks
-    }
+# Propagate the clocks to measure the tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the clock gates and the ungated registers of core_clk.
+set ungated {}
+set gates {}
+foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    lappend ungated $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  if {$sinks} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend leaves [list $net [[$iterm getInst] getLocation]] }
+}
+set target [mean_arrival $ungated]
+puts [format "cts: %d ungated registers at %.1f ps, %d clock gates" [llength $ungated] $target [llength $gates]]
+
+# Delay the gates whose registers are early. The tree builder clocks the gates
+# on a short tree of their own, so the registers behind them arrive well ahead
+# of the ungated ones, and a late gate clock also eases the gating checks.
+proc gated_registers {gate} {
+  lmap iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    if {![is_register [$iterm getInst]]} continue
+    set iterm
+  }
+}
+
+set start [clock seconds]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach gate $gates {
+    set offset [expr {$target - [mean_arrival [gated_registers $gate]]}]
+    if {$offset < $::env(FLOW_GATE_BALANCE)} continue
+    for {set count [expr {max(1, int($offset / 35.0))}]} {$count > 0} {incr count -1} {
+      delay_clock_pin [$gate findITerm CLK] clock_delay_[incr delays]
+    }
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+set gate_report {}
+foreach gate $gates {
+  set registers [gated_registers $gate]
+  lappend gate_report [format "    %-44s %4d registers %+6.1f ps" [$gate getName] [llength $registers] \
+    [expr {[mean_arrival $registers] - $target}]]
+}
+puts "cts: $delays delay buffers ahead of clock gates, [elapsed $start] s"
+
+# Collect the ungated leaf nets of core_clk with their registers' arrival.
+# A memory must never be put behind a gate, whose enable belongs to other registers.
+set leaves {}
+set leaf_nets {}
+foreach iterm $ungated {
+  dict lappend leaf_nets [[$iterm getNet] getName] $iterm
+}
+dict for {name iterms} $leaf_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net [[$iterm getInst] getLocation] [mean_arrival $iterms]]
     }
   }
 }
@@ -136,8 +225,12 @@ proc fanout_registers {net depth} {
   return $found
 }
 
-# Hang each memory on the nearest ungated leaf, beside its own registers.
+# Hang each memory on the nearest free ungated leaf whose registers arrive
+# within 15 ps of the registers that launch to and capture from the memory.
+# A leaf takes one memory, because a memory's clock pin and the wire to it
+# slow the leaf down for its own registers too.
 set partners {}
+set used {}
 foreach name [dict keys $macros] {
   set inst [$block findInst $name]
   set registers {}
@@ -150,7 +243,9 @@ foreach name [dict keys $macros] {
       lappend registers {*}[fanout_registers $net 2]
     }
   }
-  dict set partners $name [lsort -unique [lmap register $registers { $register getName }]]
+  set registers [lsort -unique $registers]
+  dict set partners $name [lmap register $registers { $register getName }]
+  set wanted [mean_arrival [lmap register $registers { $register findITerm CLK }]]
 
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
@@ -158,13 +253,31 @@ foreach name [dict keys $macros] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net location
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    lassign $leaf net location arrival
+    if {[dict exists $used [$net getName]]} continue
+    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / 1000.0}]
+    set cost [expr {$distance + (abs($arrival - $wanted) > 15.0 ? 1000.0 : 0.0)}]
+    if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $distance $arrival] }
   }
-  lassign $best net distance
+  lassign $best net cost distance arrival
   $pin connect $net
-  puts "cts: $name on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um from its driver, [llength [dict get $partners $name]] registers"
+  dict set used [$net getName] $name
+  puts [format "cts: %s on %s, %.1f um from its driver, leaf %.1f ps against %.1f ps for its %d registers" \
+    $name [$net getName] $distance $arrival $wanted [llength $registers]]
+  dict set wanted_arrival $name $wanted
+}
+
+# Delay a memory that still arrives early.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach name [dict keys $macros] {
+  set pin [[$block findInst $name] findITerm clk]
+  set offset [expr {[dict get $wanted_arrival $name] - [slow_arrival $pin]}]
+  if {$offset < $::env(FLOW_GATE_BALANCE)} continue
+  for {set count [expr {max(1, int($offset / 35.0))}]} {$count > 0} {incr count -1} {
+    delay_clock_pin $pin clock_delay_[incr delays]
+  }
+  puts [format "cts: %s delayed for %.1f ps" $name $offset]
 }
 
 # Legalize the tree and scan buffers.
@@ -188,7 +301,7 @@ set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_passes 5
 puts "cts: setup repair [elapsed $start] s"
 set start [clock seconds]
-repair_timing -hold -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
 puts "cts: hold repair [elapsed $start] s"
 
 # Connect the supplies of the new buffers, then legalize.
@@ -202,7 +315,12 @@ estimate_parasitics -placement
 report_stage 6_cts
 set timing $report_dir/6_cts_timing.txt
 report_tns -min -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
+foreach corner {slow fast} {
+  set handle [open $timing a]
+  puts $handle "hold, $corner corner"
+  close $handle
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $timing
+}
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $report_dir/6_cts_hold_paths.txt
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 \
@@ -274,6 +392,8 @@ foreach corner [dict keys $means] {
     puts $handle [format "    %-52s %6.1f, %+6.1f against its %d registers" $name $own $offset [llength $near]]
   }
 }
+puts $handle "\nclock gates against the ungated registers, slow corner"
+puts $handle [join $gate_report \n]
 puts $handle "\ncells by threshold flavour: $flavours"
 close $handle
 puts [exec cat $report_dir/6_cts_clock.txt]

@@ -23,33 +23,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the target utilization, then again with the taps it will hold.
-set utilization $::env(FLOW_UTILIZATION)
-set aspect $::env(FLOW_ASPECT)
-set row_height 0.27
-set site_width 0.054
-set tap_master [[ord::get_db] findMaster $::env(FLOW_TAP_CELL)]
-set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $tap_total + $macro_area) / $utilization}]
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set core_width [expr {$core_area / $core_height}]
-  set rows [expr {int($core_height / $row_height)}]
-  set tap_total [expr {$rows * (2 + ceil($core_width / $::env(FLOW_TAP_DISTANCE))) * $tap_area}]
+# Take the outline frozen at RTL freeze.
+set boxes {}
+set handle [open $::env(FLOW_OUTLINE)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(die|core)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name x0 y0 x1 y1]} {
+    dict set boxes $name [list $x0 $y0 $x1 $y1]
+  }
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin $::env(FLOW_CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, taps about %.0f um2, %d macros %.0f um2" $cell_area $tap_total $macro_count $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
-  $core_width $core_height $die_width $die_height \
-  [expr {($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]]
+close $handle
+if {![dict exists $boxes die] || ![dict exists $boxes core]} { error "floorplan: $::env(FLOW_OUTLINE) lacks a die or core box" }
+lassign [dict get $boxes core] x0 y0 x1 y1
+set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+puts [format "floorplan: cells %.0f um2 before placement, %d macros %.0f um2" $cell_area $macro_count $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.3f before taps and repair" \
+  [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($cell_area + $macro_area) / $core_area}]]
 
-initialize_floorplan -site $::env(FLOW_SITE) -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $::env(FLOW_SITE) -die_area [dict get $boxes die] -core_area [dict get $boxes core]
 source $platform_dir/openRoad/make_tracks.tcl
 
 source flow/pins.tcl

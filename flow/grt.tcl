@@ -1,11 +1,15 @@
 # Global route
 source flow/common.tcl
 
-load_stage 6_cts
+load_stage_corners 6_cts
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_parasitics
 check_constraints
+
+set dont_use {}
+foreach pattern $::env(FLOW_DONT_USE) { lappend dont_use {*}[get_lib_cells -quiet */$pattern] }
+set_dont_use $dont_use
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -13,7 +17,7 @@ file mkdir $report_dir
 # route signals and clocks on M2 to M7
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
   -clock $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.5
+set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
 
 # Keep the result when overflow remains, so that the congestion report can
 # be read. The extra rip-up passes take about a minute each on this block and
@@ -26,12 +30,42 @@ if {![file exists $report_dir/7_grt_congestion.rpt]} {
   close [open $report_dir/7_grt_congestion.rpt w]
 }
 
+# slack on the routed estimate, before repair
+estimate_parasitics -global_routing
+report_stage 7_grt_routed
+
+# Repair on the routed estimate, rerouting only the nets that moved.
+set start [clock seconds]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+puts "grt: repair [expr {[clock seconds] - $start}] s"
+
+# Insert diodes where the routed wires break the antenna rules.
+set start [clock seconds]
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+puts "grt: antenna repair [expr {[clock seconds] - $start}] s"
+
 # slack on the routed estimate
 estimate_parasitics -global_routing
 report_stage 7_grt
 set timing $report_dir/7_grt_timing.txt
 report_tns -min -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
+foreach corner {slow fast} {
+  set handle [open $timing a]
+  puts $handle "hold, $corner corner"
+  close $handle
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $timing
+}
 puts "7_grt: [exec cat $timing]"
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $report_dir/7_grt_hold_paths.txt

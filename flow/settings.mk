@@ -16,6 +16,9 @@ export FLOW_SS_LIBS := $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUP
 # SLVT only for timing repair after placement
 FLOW_REPAIR_VTS := SLVT
 export FLOW_REPAIR_LIBS := $(foreach vt,$(FLOW_REPAIR_VTS),$(foreach group,$(FLOW_LIB_GROUPS),build/lib/asap7sc7p5t_$(group)_$(vt)_SS_nldm_$(call lib_version,$(group)).lib))
+# fast corner for hold, from the clock tree on
+FLOW_FAST_VTS := RVT LVT SLVT
+export FLOW_FF_LIBS := $(foreach vt,$(FLOW_FAST_VTS),$(foreach group,$(FLOW_LIB_GROUPS),build/lib/asap7sc7p5t_$(group)_$(vt)_FF_nldm_$(call lib_version,$(group)).lib))
 export FLOW_MACRO_LIBS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lib)
 export FLOW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),build/mem/$(macro).lef)
 
@@ -28,7 +31,8 @@ export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQ
 export FLOW_TIE_HI := TIEHIx1_ASAP7_75t_R H
 export FLOW_TIE_LO := TIELOx1_ASAP7_75t_R L
 
-# floorplan
+# floorplan, with the outline frozen at RTL freeze
+export FLOW_OUTLINE := flow/outline.txt
 export FLOW_UTILIZATION := 0.53
 export FLOW_ASPECT := 1.5
 export FLOW_CORE_MARGIN := 4.32
@@ -39,6 +43,7 @@ export FLOW_TAP_DISTANCE := 25
 # macro placement
 export FLOW_CHANNEL_MIN := 20
 export FLOW_MACRO_GAP := 10
+export FLOW_REPLAY_GAP := 10
 export FLOW_MACRO_HALO := 2
 
 # pins
@@ -52,5 +57,19 @@ export FLOW_CORE_CHAINS := 8
 export FLOW_DENSITY := 0.62
 export FLOW_MAX_UTILIZATION := 0.70
 export FLOW_THREADS := 4
+export FLOW_ROUTE_THREADS := 8
 export FLOW_MIN_LAYER := M2
 export FLOW_MAX_LAYER := M7
+
+# clock tree and hold
+export FLOW_HOLD_MARGIN := 5
+export FLOW_GATE_BALANCE := 10
+export FLOW_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+
+# global route capacity kept back for detailed routing
+export FLOW_LAYER_ADJUST := 0.25
+
+# fill
+export FLOW_FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FLOW_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export FLOW_GDS_EMPTY := fakeram.*

@@ -43,6 +43,7 @@ def main():
     core_left, core_bottom = core.xMin() / dbu, core.yMin() / dbu
     core_right, core_top = core.xMax() / dbu, core.yMax() / dbu
     gap = float(os.environ["FLOW_MACRO_GAP"])
+    replay_gap = float(os.environ["FLOW_REPLAY_GAP"])
     halo = float(os.environ["FLOW_MACRO_HALO"])
 
     # find the macros by unit
@@ -71,8 +72,9 @@ def main():
     if channel_high - channel_low < float(os.environ["FLOW_CHANNEL_MIN"]):
         fail(f"core height {core_top - core_bottom:.1f} um leaves a channel of {channel_high - channel_low:.1f} um")
     bank_width = 4 * width + 3 * gap
-    if 2 * bank_width > core_right - core_left - 40:
-        fail(f"two banks of {bank_width:.1f} um do not fit a core {core_right - core_left:.1f} um wide")
+    replay_width = 4 * width + 3 * replay_gap
+    if bank_width + replay_width > core_right - core_left - 40:
+        fail(f"banks of {bank_width:.1f} and {replay_width:.1f} um do not fit a core {core_right - core_left:.1f} um wide")
 
     # place_macro rounds up to the track grid, so the north and east banks start one pitch in.
     snap = 0.054
@@ -87,7 +89,7 @@ def main():
         plan.append((high, x, core_top - height - snap, "R180"))
     south, north = banks(found["replay"])
     for index, (low, high) in enumerate(zip(south, north)):
-        x = core_right - bank_width - snap + index * (width + gap)
+        x = core_right - replay_width - snap + index * (width + replay_gap)
         plan.append((low, x, core_bottom, "R0"))
         plan.append((high, x, core_top - height - snap, "MX"))
     low, high = sorted(found["rx_delay"], key=lambda inst: natural(inst.getName()))

@@ -21,11 +21,25 @@ FATAL = [
 ]
 
 
+SCRIPT = re.compile(r"\.(tcl|py|sh|mk)$")
+SETTING = re.compile(r"FLOW_[A-Z0-9_]+")
+
+
+def settings(command, inputs):
+    """The FLOW_ settings that the command and its scripts name."""
+    names = set(SETTING.findall(" ".join(command)))
+    for path in inputs:
+        if SCRIPT.search(path) and os.path.isfile(path):
+            with open(path, errors="replace") as handle:
+                names.update(SETTING.findall(handle.read()))
+    return sorted(names)
+
+
 def digest(command, inputs):
     hasher = hashlib.sha256()
     hasher.update("\0".join(command).encode())
-    for name in sorted(key for key in os.environ if key.startswith("FLOW_")):
-        hasher.update(f"{name}={os.environ[name]}\n".encode())
+    for name in settings(command, inputs):
+        hasher.update(f"{name}={os.environ.get(name, '')}\n".encode())
     for path in inputs:
         hasher.update(path.encode())
         if not os.path.isfile(path):

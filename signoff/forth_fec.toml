@@ -2,12 +2,12 @@ include = "signoff/forth_fec.limits.toml"
 design = "design.json"
 
 [vars]
-final = "build/flow/final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "$final.odb"
-gds = "$final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # functional and scan shift modes
 [[mode]]

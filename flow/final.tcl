@@ -1,0 +1,42 @@
+# Fill, final views and timing
+source flow/common.tcl
+
+load_stage_corners 8_route
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Fill the rows. Filler cells carry no pins, so the routing stands.
+filler_placement $::env(FLOW_FILL_CELLS)
+global_connect
+check_placement -verbose
+save_stage final
+
+# Write the netlist without physical-only cells, and the DEF for streaming.
+write_verilog $out_dir/final.v -remove_cells [find_physical_only_masters]
+write_def $out_dir/final.def
+
+# extract and time
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+report_stage final
+set timing $report_dir/final_timing.txt
+report_tns -min -digits 1 >> $timing
+foreach corner {slow fast} {
+  set handle [open $timing a]
+  puts $handle "hold, $corner corner"
+  close $handle
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $timing
+}
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/final_electrical.txt
+sta::redirect_file_begin $report_dir/final_cells.txt
+report_cell_usage
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+sta::redirect_file_end

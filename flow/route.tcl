@@ -1,0 +1,34 @@
+# Detailed route
+source flow/common.tcl
+
+load_stage 7_grt
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+
+# Route on the global route's guides, M2 to M7.
+set start [clock seconds]
+detailed_route -output_drc $report_dir/8_route_drc.rpt \
+  -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) \
+  -save_guide_updates -verbose 1
+puts "route: detailed route [expr {[clock seconds] - $start}] s"
+
+# Repair antennas once more on the final wires, and route the changes.
+if {[repair_antennas]} {
+  global_connect
+  detailed_route -output_drc $report_dir/8_route_drc.rpt \
+    -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) -verbose 1
+}
+check_antennas -report_file $report_dir/8_route_antenna.rpt
+if {![design_is_routed]} { error "route: unrouted nets remain" }
+
+# count what is left
+set handle [open $report_dir/8_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts "route: $violations routing violations left"
+set handle [open $report_dir/8_route_summary.txt w]
+puts $handle "routing violations $violations"
+close $handle
+
+save_stage 8_route
