@@ -242,13 +242,31 @@ and no chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is set from 53% utilization at 1.5:1, long from west to east.
-Utilization counts standard cells, taps and macros over the core area, as
-the floorplan and the sign-off placement check count it. The macros take
-16 x 16.72 x 84 + 2 x 33.25 x 46.8 = 25,584 um2. With the 7,145 um2 of cells
-of the first synthesis and about 330 um2 of taps, the core is
-(7,145 + 330 + 25,584) / 0.53 = 62,400 um2, or 306 x 204 um. The outline is
-fixed at RTL freeze from the cells measured then.
+The outline is set from 53% utilization, long from west to east, and was
+fixed at RTL freeze. Utilization counts standard cells, taps and
+macros over the core area, as the floorplan and the sign-off placement check
+count it. The macros take 16 x 16.72 x 84 + 2 x 33.25 x 46.8 = 25,584 um2.
+The placement of run r05, on the frozen RTL, holds 8,929 um2 of standard
+cells with taps, end caps and repair buffers. The core is therefore
+(8,929 + 25,584) / 0.53 = 65,118 um2, and with a 4.32 um margin on every side
+the die is 1.5:1. Rounded up to the row and site grid, that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Size (um)
+     - Corners (um)
+   * - Die
+     - 323.136 x 215.730 (1.498:1)
+     - (0, 0) to (323.136, 215.730)
+   * - Core
+     - 314.496 x 207.090, 65,130 um2
+     - (4.320, 4.320) to (318.816, 211.410)
+
+``flow/outline.txt`` holds these boxes. ``make freeze-outline`` writes it from
+a placed database with ``scripts/freeze_outline.py``, and the floorplan stage
+and the outline check both read it.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +279,7 @@ fixed at RTL freeze from the cells measured then.
      - Replay buffer, two banks of four, with bank select, merge and ``e_tx`` registers between them beside the channel.
    * - Middle third
      - The receive delay pair, one macro above and one below the channel, with syndrome, locate and check logic around them. Ring node at the north centre.
-   * - Central channel, about 36 um
+   * - Central channel, 39 um
      - The transmit bus west to east and the receive bus east to west, on M4 to M7 and over the macros on M6.
    * - West and east edges
      - ``w_`` and ``e_`` pins on M4 and M6 within the channel's height, ordered so that the two buses do not cross.
@@ -292,3 +310,12 @@ clock arrival at the registers: 330 ps in and out on the west, 430 ps in and
 450 ps out on the east, 4.5 ns on the ring. In ``shift`` both clocks are
 10 ns, ``scan_en`` is 1, the resets are held inactive and the scan ports have
 3 ns in and out.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1010fa8, whose last change took the clock gate
+off the transmit input register. The outline above was fixed from the
+placement of that RTL in run r05. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and the commit that makes
+it names that reason. Coverage runs in CI from the freeze on.
