@@ -5,6 +5,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 
@@ -118,6 +119,24 @@ def main():
             if box.xMin() < other_box.xMax() and other_box.xMin() < box.xMax() and \
                box.yMin() < other_box.yMax() and other_box.yMin() < box.yMax():
                 fail(f"{name} overlaps {other}")
+
+    # Keep the global placer out of the gaps between the columns of a bank.
+    # Left open, it spreads logic of the central pipelines into them, far from
+    # the rest of its cone. The gaps stay open to legalization and repair.
+    rows = {}
+    for inst, *_ in plan:
+        box = inst.getBBox()
+        rows.setdefault((box.yMin(), box.yMax()), []).append(box)
+    gaps = 0
+    for (low, high), boxes_in_row in rows.items():
+        boxes_in_row.sort(key=lambda box: box.xMin())
+        for left, right in zip(boxes_in_row, boxes_in_row[1:]):
+            width = right.xMin() - left.xMax()
+            if 2 * halo * dbu < width <= (max(gap, replay_gap) + 1) * dbu:
+                blockage = odb.dbBlockage_create(block, left.xMax(), low, right.xMin(), high)
+                blockage.setSoft()
+                gaps += 1
+    print(f"place_macros: {gaps} soft placement blockages between bank columns")
 
     # Cut the rows around each macro and insert taps and end caps.
     tap = os.environ["FLOW_TAP_CELL"]
