@@ -159,7 +159,7 @@ grt: cts
 	@$(ORPY) scripts/congestion_map.py $(FLOW_OUT)/7_grt.odb $(LOGS)/7_grt.log $(FLOW_OUT)/reports/7_grt_congestion.rpt \
 	  $(FLOW_OUT)/reports/7_grt_congestion.txt $(FLOW_OUT)/7_grt_congestion.png
 
-.PHONY: route final gds freeze-outline
+.PHONY: route eco final gds freeze-outline
 
 # outline at 53% utilization from the placed cells, for RTL freeze
 freeze-outline:
@@ -171,9 +171,15 @@ route: grt
 	  --outputs $(FLOW_OUT)/8_route.odb -- $(ORFLOW) flow/route.tcl
 	@cat $(FLOW_OUT)/reports/8_route_summary.txt
 
+# hold repair on the routed database
+eco: route
+	@$(call STAGE,9_eco) --inputs flow/common.tcl flow/eco.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+	  --outputs $(FLOW_OUT)/9_eco.odb -- $(ORFLOW) flow/eco.tcl
+	@cat $(FLOW_OUT)/reports/9_eco_summary.txt
+
 # fill, netlist, DEF, parasitics and final timing
-final: route
-	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+final: eco
+	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl $(FLOW_OUT)/9_eco.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef \
 	  -- $(ORFLOW) flow/final.tcl
 	@$(CHECK_WITHDRAWN) $(FLOW_OUT)/final.v

@@ -1,7 +1,7 @@
 # Fill, final views and timing
 source flow/common.tcl
 
-load_stage_corners 8_route
+load_stage_corners 9_eco
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set report_dir $out_dir/reports
@@ -13,15 +13,26 @@ global_connect
 check_placement -verbose
 save_stage final
 
-# Write the netlist without physical-only cells, and the DEF for streaming.
-write_verilog $out_dir/final.v -remove_cells [find_physical_only_masters]
+# Write the netlist without fill, taps and other cells that have no signal pin,
+# and the DEF for streaming.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$signals == 0} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog $out_dir/final.v -remove_cells $physical_only
 write_def $out_dir/final.def
 
 # extract and time
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }
 report_stage final
 set timing $report_dir/final_timing.txt
 report_tns -min -digits 1 >> $timing

@@ -14,9 +14,11 @@ set_dont_use $dont_use
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# route signals and clocks on M2 to M7
+# Route signals on M2 to M7 and clocks on M4 to M7. On M2 and M3 the clock
+# wires' resistance moved the arrivals from the tree's estimate by enough to
+# open about 100 ps of hold misses at the fast corner.
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
 
 # Keep the result when overflow remains, so that the congestion report can
@@ -34,14 +36,16 @@ if {![file exists $report_dir/7_grt_congestion.rpt]} {
 estimate_parasitics -global_routing
 report_stage 7_grt_routed
 
-# Repair on the routed estimate, rerouting only the nets that moved.
+# Repair setup on the routed estimate, rerouting only the nets that moved.
+# Hold is left to the tree stage and to the routed database: on this
+# estimate each hold buffer reroutes its nets, and three thousand endpoints
+# took longer than the rest of the flow.
 set start [clock seconds]
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
 global_connect
 global_route -start_incremental
 detailed_placement

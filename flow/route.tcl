@@ -7,18 +7,14 @@ file mkdir $report_dir
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 
 # Route on the global route's guides, M2 to M7.
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
 set start [clock seconds]
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
-  -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) \
   -save_guide_updates -verbose 1
 puts "route: detailed route [expr {[clock seconds] - $start}] s"
 
-# Repair antennas once more on the final wires, and route the changes.
-if {[repair_antennas]} {
-  global_connect
-  detailed_route -output_drc $report_dir/8_route_drc.rpt \
-    -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) -verbose 1
-}
+# The kit has no antenna diode, so the final wires are only checked.
 check_antennas -report_file $report_dir/8_route_antenna.rpt
 if {![design_is_routed]} { error "route: unrouted nets remain" }
 

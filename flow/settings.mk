@@ -54,22 +54,27 @@ export FLOW_PIN_LAYERS_NS := M5
 export FLOW_CORE_CHAINS := 8
 
 # placement
+export FLOW_PORT_BUFFER := BUFx2_ASAP7_75t_R
 export FLOW_DENSITY := 0.62
 export FLOW_MAX_UTILIZATION := 0.70
 export FLOW_THREADS := 4
 export FLOW_ROUTE_THREADS := 8
 export FLOW_MIN_LAYER := M2
 export FLOW_MAX_LAYER := M7
+export FLOW_CLOCK_MIN_LAYER := M4
 
 # clock tree and hold
 export FLOW_HOLD_MARGIN := 5
 export FLOW_GATE_BALANCE := 10
 export FLOW_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+export FLOW_MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
 
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
 
 # fill
-export FLOW_FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Decap cells fill the rows ahead of the fillers, in every Vt that the rows
+# hold. Fillers alone took 808,000 instances.
+export FLOW_FILL_CELLS := $(foreach vt,R L SL,$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export FLOW_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export FLOW_GDS_EMPTY := fakeram.*
