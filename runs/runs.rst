@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is the worst setup
-slack of ``func`` at SS with 5% OCV and 30 ps uncertainty, ideal clocks,
-placement parasitics. Hold is at SS with ideal clocks. Overflow needs global
-routing and DRC detailed routing, which no run has reached yet.
+Every run that decided something, newest last. Timing is the worst slack of
+``func`` with 5% OCV and 30 ps setup uncertainty, at the last stage the run
+reached. Up to r04 it is read at placement with ideal clocks, and hold at SS
+with ideal clocks. From r05 on, hold is at the fast corner with propagated
+clocks, and a run that reached GDS gives the figures of the sign-off command
+on its final layout. DRC counts the detailed router's violations at the end
+of routing.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +78,39 @@ routing and DRC detailed routing, which no run has reached yet.
      - 35,350 after the tree
      - 54,373
      - 77,327 after the tree
+   * - r05
+     - 1010fa8 with the tree and route scripts of 62bf159
+     - global route, stopped in hold repair
+     - -14.0
+     - not kept
+     - -104.3 (FF)
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - r06
+     - 62bf159
+     - global route
+     - -250.6
+     - not kept
+     - +2.8 (FF, after the tree)
+     - 10
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - r07
+     - a215af3 with the placement and tree scripts of b961c5a
+     - GDS, whole sign-off run
+     - -27.0
+     - -375
+     - -80.4 (shift, SS)
+     - 0
+     - 0 (router), 287 M7.W.2 (sign-off deck, sampled)
+     - 35,803
+     - 54,134
+     - 83,910 without fill
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -93,3 +129,9 @@ Records
   fixes.
 - ``r04_cts_grt_trial.rst``: the first clock tree and global route, with the
   congestion map and the clock arrivals.
+- ``r05_balanced_tree.rst``: the balanced clock gates and the routable
+  channel.
+- ``r06_frozen_outline.rst``: the frozen outline, and the logic that spread
+  into the bank gaps.
+- ``r07_first_gds.rst``: the first routed layout, the routed ECO and the
+  first whole sign-off run.
