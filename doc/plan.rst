@@ -219,9 +219,14 @@ The SRAM clock pins are taken off the clock before the tree, because the
 tree builder would otherwise give them a tree of their own, clocked well
 ahead of the registers around them. Afterwards each one hangs on an ungated
 leaf near its pin whose registers arrive when the flops that launch to and
-capture from that macro do, and it gets BUFx2 cells ahead of it if it is still
-more than 10 ps early. The macros need about 50 ps of hold on every input,
-which hold repair provides at the fast corner.
+capture from that macro do, through a BUFx4 placed just outside the macro
+level with its clock pin, and it gets BUFx2 cells ahead of it if it is still
+more than 10 ps early. The buffer keeps the macro's 25 fF pin off the leaf's
+long wire, which otherwise slows the clock edge at the leaf's registers.
+The reorder macros stand 40 to 130 um from the nearest suitable leaf, so
+they arrive about 100 ps after their registers (run r08). The macros need
+about 50 ps of hold on every input, which hold repair provides at the fast
+corner.
 
 ``ring_clk`` (10 ns) clocks the ring node alone and enters on the north edge.
 
@@ -288,7 +293,11 @@ and the outline check both read it.
 
 Macros stand 10 um apart within a bank, so their left-edge pins on M4 have a
 channel each. Each is oriented so that its pins face the logic that drives or
-reads it.
+reads it. The gaps between the columns of a bank carry a soft placement
+blockage, which keeps the global placer from spreading logic into them.
+
+Every data port meets a BUFx2 beside its pin, so that no port drives or is
+driven by logic directly. ``scan_en`` gets its buffer tree with the clock tree.
 
 Power
 -----

@@ -1,5 +1,6 @@
 # Clock tree
 source flow/common.tcl
+source flow/clock_report.tcl
 
 load_stage_corners 5_place
 read_sdc constraints/func.sdc
@@ -13,10 +14,6 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set report_dir $out_dir/reports
 file mkdir $report_dir
-
-proc is_register {inst} {
-  string match {SDF*} [[$inst getMaster] getName]
-}
 
 proc elapsed {start} {
   expr {[clock seconds] - $start}
@@ -187,64 +184,18 @@ dict for {name iterms} $leaf_nets {
 }
 puts "cts: [llength $leaves] ungated leaf nets"
 
-# Find the registers that launch to or capture from each memory, through at
-# most two levels of logic.
-proc fanin_registers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found $inst
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend found {*}[fanin_registers [$input getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc fanout_registers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[fanout_registers [$output getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Hang each memory on the nearest free ungated leaf whose registers arrive
-# within 15 ps of the registers that launch to and capture from the memory.
-# A leaf takes one memory, because a memory's clock pin and the wire to it
-# slow the leaf down for its own registers too.
-set partners {}
+# within 15 ps of the registers that launch to and capture from the memory,
+# through a clock buffer of its own beside the memory's clock pin. With the
+# pin itself on the leaf, the long wire and the 25 fF pin made the memory up
+# to 170 ps late and broke the clock slew limit at the leaf's registers. Fed
+# from the net above the leaf instead, the reorder memories came 215 um from
+# their feed and arrived later still. A leaf takes one memory.
 set used {}
+set memory_buffers 0
 foreach name [dict keys $macros] {
   set inst [$block findInst $name]
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lappend registers {*}[fanin_registers $net 2]
-    } else {
-      lappend registers {*}[fanout_registers $net 2]
-    }
-  }
-  set registers [lsort -unique $registers]
-  dict set partners $name [lmap register $registers { $register getName }]
+  set registers [memory_partners $inst]
   set wanted [mean_arrival [lmap register $registers { $register findITerm CLK }]]
 
   set pin [$inst findITerm clk]
@@ -260,7 +211,24 @@ foreach name [dict keys $macros] {
     if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $distance $arrival] }
   }
   lassign $best net cost distance arrival
-  $pin connect $net
+
+  # place the buffer just outside the macro, level with the pin
+  set macro_box [$inst getBBox]
+  set outside [expr {int(($::env(FLOW_MACRO_HALO) + 1) * 1000)}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - $outside - 1000}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $outside}]
+  }
+  incr memory_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_MEMORY_CLOCK_BUFFER)] clkbuf_memory_$memory_buffers]
+  set memory_net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
   dict set used [$net getName] $name
   puts [format "cts: %s on %s, %.1f um from its driver, leaf %.1f ps against %.1f ps for its %d registers" \
     $name [$net getName] $distance $arrival $wanted [llength $registers]]
@@ -340,58 +308,9 @@ foreach inst [$block getInsts] {
   if {[info exists flavour]} { dict incr flavours $flavour; unset flavour }
 }
 
-# Measure clock arrival, midway between early and late, as the port budgets do.
-proc arrivals {pins} {
-  set found {}
-  foreach pin $pins {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {clock corners} $times {
-      dict for {corner seconds} $corners { dict lappend found $corner [expr {$seconds * 1e12}] }
-    }
-  }
-  return $found
-}
-
-proc spread {values} {
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  format "min %6.1f max %6.1f mean %6.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean
-}
-
-lassign [::clock_arrival::measure core_clk] clock register_pins means
-set registers [dict keys $register_pins]
-
-set port_registers {}
-foreach side {w e} {
-  set cells {}
-  foreach port [$block getBTerms] {
-    if {![string match ${side}_* [$port getName]]} continue
-    if {[$port getIoType] eq "INPUT"} {
-      lappend cells {*}[fanout_registers [$port getNet] 3]
-    } else {
-      lappend cells {*}[fanin_registers [$port getNet] 3]
-    }
-  }
-  dict set port_registers $side [lmap cell [lsort -unique $cells] { get_pins [$cell getName]/CLK }]
-}
-
-set handle [open $report_dir/6_cts_clock.txt w]
-puts $handle "core_clk arrival, ps, midway between early and late"
-foreach corner [dict keys $means] {
-  puts $handle "\n$corner corner"
-  puts $handle [format "  %-28s %5d  %s" "all registers" [llength $registers] [spread [dict get [arrivals $registers] $corner]]]
-  foreach side {w e} {
-    set pins [dict get $port_registers $side]
-    puts $handle [format "  %-28s %5d  %s" "${side}_ port registers" [llength $pins] [spread [dict get [arrivals $pins] $corner]]]
-  }
-  set macro_pins [lmap name [dict keys $macros] { get_pins $name/clk }]
-  puts $handle [format "  %-28s %5d  %s" "memory clock pins" [llength $macro_pins] [spread [dict get [arrivals $macro_pins] $corner]]]
-  foreach name [dict keys $macros] {
-    set own [dict get [arrivals [list [get_pins $name/clk]]] $corner]
-    set near [lmap register [dict get $partners $name] { get_pins $register/CLK }]
-    set offset [expr {$own - [tcl::mathfunc::double [lindex [spread [dict get [arrivals $near] $corner]] 5]]}]
-    puts $handle [format "    %-52s %6.1f, %+6.1f against its %d registers" $name $own $offset [llength $near]]
-  }
-}
+# clock arrival at the registers, ports and memories
+write_clock_report $report_dir/6_cts_clock.txt
+set handle [open $report_dir/6_cts_clock.txt a]
 puts $handle "\nclock gates against the ungated registers, slow corner"
 puts $handle [join $gate_report \n]
 puts $handle "\ncells by threshold flavour: $flavours"

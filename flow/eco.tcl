@@ -44,7 +44,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 # parasitics until the next extraction.
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) \
+  -max_buffer_percent 10
+
+# Delay each scan input by a fixed chain. The flow times func only, where the
+# scan inputs are held by case analysis, and in shift they missed hold at
+# their chain's first register by up to 80 ps at SS and 55 ps at FF (run r07).
+set block [ord::get_db_block]
+set scan_delays 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]]} continue
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set location [[[lindex $loads 0] getInst] getLocation]
+  for {set count 0} {$count < $::env(FLOW_SCAN_IN_DELAYS)} {incr count} {
+    set name scan_delay_[incr scan_delays]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_DELAY_BUFFER)] $name]
+    set delayed [odb::dbNet_create $block ${name}_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set loads [list [$buffer findITerm A]]
+  }
+}
+puts "eco: $scan_delays delay buffers on the scan inputs"
 
 # Legalize only the new and resized cells.
 set locked {}

@@ -14,14 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 with the block's supply pins. M6 and M8 both run east to west, so M6
 # joins M9 by stacked vias and M7 carries only their landings. The M8 straps sit
 # between the M6 pairs and stay under 0.5 um wide, because a wider strap or one
-# above M6 blocks those landings.
+# above M6 blocks those landings. Each landing is as wide as the M9 strap above
+# it, and M7 allows 640 nm across, so the M9 straps are 0.6 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 0.448 -spacing 1.152 -pitch 5.4 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

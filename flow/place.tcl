@@ -15,6 +15,11 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
+# Buffer the data ports. Sign-off wants a buffer between every port and its
+# logic, and the resizer skips clock ports and scan_en, which is under case
+# analysis and gets its own tree with the clocks.
+buffer_ports -inputs -outputs -buffer_cell $::env(FLOW_PORT_BUFFER)
+
 # repair at the slow corner
 estimate_parasitics -placement
 report_stage 5_place_global

@@ -69,6 +69,11 @@ export FLOW_GATE_BALANCE := 10
 export FLOW_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export FLOW_MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
 
+# routed ECO: hold margin, setup kept by hold buffers, scan input delay
+export FLOW_ECO_HOLD_MARGIN := 15
+export FLOW_ECO_SETUP_MARGIN := 20
+export FLOW_SCAN_IN_DELAYS := 8
+
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
 

@@ -1,0 +1,126 @@
+# Clock arrival report
+
+proc is_register {inst} {
+  string match {SDF*} [[$inst getMaster] getName]
+}
+
+# Find the registers behind or ahead of a net, through a few levels of logic.
+proc fanin_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[fanin_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc fanout_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[fanout_registers [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# registers that launch to or capture from a memory, through a few levels of logic
+proc memory_partners {inst {depth 2}} {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lappend registers {*}[fanin_registers $net $depth]
+    } else {
+      lappend registers {*}[fanout_registers $net $depth]
+    }
+  }
+  lsort -unique $registers
+}
+
+# Measure clock arrival, midway between early and late, as the port budgets do.
+proc arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $times {
+      dict for {corner seconds} $corners { dict lappend found $corner [expr {$seconds * 1e12}] }
+    }
+  }
+  return $found
+}
+
+proc spread {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  format "min %6.1f max %6.1f mean %6.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean
+}
+
+# Write core_clk arrival at every register, the port registers and each memory.
+proc write_clock_report {path} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure core_clk] clock register_pins means
+  set registers [dict keys $register_pins]
+
+  set port_registers {}
+  foreach side {w e} {
+    set cells {}
+    foreach port [$block getBTerms] {
+      if {![string match ${side}_* [$port getName]]} continue
+      if {[$port getIoType] eq "INPUT"} {
+        lappend cells {*}[fanout_registers [$port getNet] 3]
+      } else {
+        lappend cells {*}[fanin_registers [$port getNet] 3]
+      }
+    }
+    dict set port_registers $side [lmap cell [lsort -unique $cells] { get_pins [$cell getName]/CLK }]
+  }
+
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+  }
+
+  set handle [open $path w]
+  puts $handle "core_clk arrival, ps, midway between early and late"
+  foreach corner [dict keys $means] {
+    puts $handle "\n$corner corner"
+    puts $handle [format "  %-28s %5d  %s" "all registers" [llength $registers] [spread [dict get [arrivals $registers] $corner]]]
+    foreach side {w e} {
+      set pins [dict get $port_registers $side]
+      puts $handle [format "  %-28s %5d  %s" "${side}_ port registers" [llength $pins] [spread [dict get [arrivals $pins] $corner]]]
+    }
+    set memory_pins [lmap inst $memories { get_pins [$inst getName]/clk }]
+    puts $handle [format "  %-28s %5d  %s" "memory clock pins" [llength $memory_pins] [spread [dict get [arrivals $memory_pins] $corner]]]
+    # Repair buffers stand between a memory and its registers, so look four
+    # levels deep.
+    foreach inst $memories {
+      set own [dict get [arrivals [list [get_pins [$inst getName]/clk]]] $corner]
+      set near [lmap register [memory_partners $inst 4] { get_pins [$register getName]/CLK }]
+      if {![llength $near]} {
+        puts $handle [format "    %-52s %6.1f, no register found within four levels" [$inst getName] $own]
+        continue
+      }
+      set offset [expr {$own - [tcl::mathfunc::double [lindex [spread [dict get [arrivals $near] $corner]] 5]]}]
+      puts $handle [format "    %-52s %6.1f, %+6.1f against its %d registers" [$inst getName] $own $offset [llength $near]]
+    }
+  }
+  close $handle
+}
