@@ -1,5 +1,6 @@
 # Fill, final views and timing
 source flow/common.tcl
+source flow/clock_report.tcl
 
 load_stage_corners 9_eco
 set ::clock_tree_built 1
@@ -46,6 +47,7 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
   > $report_dir/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/final_electrical.txt
+write_clock_report $report_dir/final_clock.txt
 sta::redirect_file_begin $report_dir/final_cells.txt
 report_cell_usage
 report_clock_skew -setup -digits 1

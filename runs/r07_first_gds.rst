@@ -77,6 +77,18 @@ was stopped. The ECO stage now repairs slew, setup and hold on the extracted
 wires, legalizes only new and resized cells, and routes every net again on
 fresh guides.
 
+On the final layout, with the extracted wires, ``flow/clock_report.tcl``
+(run after the run on ``final.odb`` and ``final.spef``) measured at SS::
+
+    all registers                 8149  min  388.8 max  546.0 mean  468.1
+    w_ port registers              529  min  439.4 max  488.2 mean  463.4
+    e_ port registers              515  min  442.6 max  503.3 mean  487.4
+    memory clock pins               18  min  485.9 max  577.6 mean  524.5
+
+and at FF the memories came -8 to +65 ps from their registers. The routed
+clock wires on M4 to M7 are faster than the tree stage's M5 estimate, so the
+memories are 40 to 60 ps less late than the estimate said.
+
 Sign-off
 --------
 
