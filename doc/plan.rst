@@ -223,8 +223,9 @@ capture from that macro do, through a BUFx4 placed just outside the macro
 level with its clock pin, and it gets BUFx2 cells ahead of it if it is still
 more than 10 ps early. The buffer keeps the macro's 25 fF pin off the leaf's
 long wire, which otherwise slows the clock edge at the leaf's registers.
-The reorder macros stand 40 to 130 um from the nearest suitable leaf, so
-they arrive about 100 ps after their registers (run r08). The macros need
+The macros stand up to 130 um from the nearest suitable leaf, so on the
+final layout of run r08 they arrive 61 to 143 ps after their registers at
+SS. The macros need
 about 50 ps of hold on every input, which hold repair provides at the fast
 corner.
 

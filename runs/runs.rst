@@ -111,6 +111,28 @@ of routing.
      - 35,803
      - 54,134
      - 83,910 without fill
+   * - r08
+     - 26c6393 with the supply grid of a215af3
+     - GDS, whole sign-off run
+     - -128.8
+     - -1,653
+     - -9.5 (FF)
+     - 0
+     - 0 (router), 294 M7.W.2 (sign-off deck, sampled)
+     - 36,097
+     - 54,134
+     - 87,946 without fill
+   * - r09
+     - 26c6393, no ECO
+     - GDS of the detailed route, DRC and IR drop only
+     - -50.5 (flow's own extraction)
+     - not read
+     - not read
+     - 0
+     - 0 (router), no M7.W.2 (sign-off deck, sampled)
+     - 35,736
+     - 54,134
+     - not counted
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -135,3 +157,5 @@ Records
   into the bank gaps.
 - ``r07_first_gds.rst``: the first routed layout, the routed ECO and the
   first whole sign-off run.
+- ``r08_port_buffers.rst``: port buffers, memory clock buffers and a stricter
+  ECO, with a whole sign-off run, and run r09's supply grid.
