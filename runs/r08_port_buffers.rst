@@ -95,6 +95,10 @@ failed::
     FAIL  electrical   slew/func/SS: 34 pins over; worst _54287_/B1 0.3695 ns (at most 0.32)
     OPEN  drc          rule/M7.W.2: 294 of 'Max. horizontal width of M7 : 640nm', in 146 of 726 windows
 
+With ``signoff/pending`` rewritten for r08, the slack, electrical and clocks
+checks were run again on the same layout (``--only``): slack and electrical
+came out open on their listed rows and clocks passed.
+
 Run r09
 -------
 

@@ -21,7 +21,8 @@ The design is **not signed off**. The RTL is frozen at commit 1010fa8 with
 the outline of `flow/outline.txt`. Runs r07 and r08 took it through every
 stage to a routed GDS, and a whole `signoff run` on each GDS ended in
 SIGNOFF FAIL. What failed in r08, the latest, is listed in `signoff/pending`
-and below.
+and below. Run again on r08 with that list, the slack, electrical and clocks
+checks came out open or passing (`signoff run --only slack,electrical,clocks`).
 
 ## Targets and results
 
