@@ -197,6 +197,72 @@ sta::redirect_file_begin $report_dir/6_cts_tree_cells.txt
 report_cell_usage
 sta::redirect_file_end
 
+# Skew the worst setup endpoints. The tree spreads the registers' arrivals
+# over about 135 ps at the slow corner (run r10), and its worst setup path
+# lost 92 ps of the period to a capture register clocked 92 ps ahead of its
+# launch. A register that captures a failing path gets delay buffers at its
+# own clock pin, as many as the paths that it launches leave setup slack
+# for. Registers on port paths keep their clock, which the port budgets
+# count from, and hold repair below covers the later capture.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set registers [fanout_registers $net 6]
+    } else {
+      set registers [fanin_registers $net 6]
+    }
+    foreach inst $registers { dict set found [$inst getName] 1 }
+  }
+  return $found
+}
+
+proc skew_endpoints {ports round} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend ends [list [get_full_name [get_cells -of_objects $pin]] [expr {[$end slack] * 1e12}]]
+  }
+  set block [ord::get_db_block]
+  set skewed 0
+  foreach end [lsort -unique -index 0 $ends] {
+    lassign $end name slack
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_register $inst] || [dict exists $ports $name]} continue
+    set launch Inf
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set out [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $out]} { set launch [expr {min($launch, $out)}] }
+    }
+    set count [expr {min($::env(FLOW_SKEW_MAX_BUFFERS), int(ceil(-$slack / $::env(FLOW_SKEW_DELAY))))}]
+    if {$launch ne "Inf"} {
+      set count [expr {min($count, int(floor(($launch - $::env(FLOW_SKEW_MARGIN)) / $::env(FLOW_ECO_DELAY_SLOW))))}]
+    }
+    if {$count <= 0} continue
+    for {set index 1} {$index <= $count} {incr index} {
+      delay_clock_pin [$inst findITerm CLK] clock_skew_${round}_[incr skewed]_$index
+    }
+  }
+  return $skewed
+}
+
+set start [clock seconds]
+set ports [port_registers]
+set skewed 0
+for {set round 1} {$round <= 2} {incr round} {
+  set moved [skew_endpoints $ports $round]
+  estimate_parasitics -placement
+  incr skewed $moved
+  if {!$moved} break
+}
+puts "cts: $skewed registers skewed later, [dict size $ports] port registers kept, [elapsed $start] s"
+report_worst_slack -max -digits 1
+
 # repair setup, then hold
 set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_passes 5

@@ -1,9 +1,10 @@
 # Repair on the routed database
 source flow/common.tcl
+source flow/clock_report.tcl
+source flow/memory_clock.tcl
 
 load_stage_corners 8_route
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 set_parasitics
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -64,8 +65,12 @@ proc delay_endpoint {pin count name} {
   }
 }
 
-# extracted wires as routed
+# Extracted wires as routed. The constraints are read on them, so that the
+# port budgets refer to the registers that sign-off picks, and the wires are
+# read again for the loads that the constraints set.
 extract 9_eco_routed
+read_sdc constraints/flow.sdc
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_routed.spef }
 report_eco 9_eco_routed
 
 # Each round repairs on extracted wires, routes the changed nets globally,
@@ -78,8 +83,15 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
 
+  # Balance the memory drivers on the extracted wires. At the tree stage they
+  # are balanced on estimates, and on run r10's final layout the register
+  # tree's real wires had moved the registers 2 to 62 ps later than the
+  # memories. A new delay buffer's short nets carry no parasitics until the
+  # next extraction.
+  puts "eco: memory drivers against their registers\n[tune_memory_branches {} $::env(FLOW_MEMORY_CLOCK_TOLERANCE) 4]"
+
   # slew and capacitance, then setup
-  repair_design
+  repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
   repair_timing -setup -repair_tns 100 -max_passes 5
 
   # hold, one buffer at each endpoint pin that has the setup slack for it

@@ -4,7 +4,6 @@ source flow/clock_report.tcl
 
 load_stage_corners 9_eco
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
@@ -33,6 +32,13 @@ write_def $out_dir/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }
+
+# The flow's constraints, read on the extracted wires as sign-off reads
+# them: the port budgets refer to the register that sign-off picks at the
+# corner of each check. The wires are read again for the loads that the
+# constraints set.
+read_sdc constraints/flow.sdc
 foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }
 report_stage final
 set timing $report_dir/final_timing.txt

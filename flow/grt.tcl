@@ -5,9 +5,7 @@ source flow/memory_clock.tcl
 
 load_stage_corners 6_cts
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 set_parasitics
-check_constraints
 
 set dont_use {}
 foreach pattern $::env(FLOW_DONT_USE) { lappend dont_use {*}[get_lib_cells -quiet */$pattern] }
@@ -34,6 +32,13 @@ if {![file exists $report_dir/7_grt_congestion.rpt]} {
   close [open $report_dir/7_grt_congestion.rpt w]
 }
 
+# Read the constraints on the routed estimate, so that the port budgets
+# refer to the registers that are nearest the mean on real wires, as at
+# sign-off, and estimate again for the loads that the constraints set.
+estimate_parasitics -global_routing
+read_sdc constraints/flow.sdc
+check_constraints
+
 # slack on the routed estimate, before repair
 estimate_parasitics -global_routing
 report_stage 7_grt_routed
@@ -41,7 +46,7 @@ report_stage 7_grt_routed
 # Repair setup on the routed estimate, rerouting only the nets that moved.
 set start [clock seconds]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

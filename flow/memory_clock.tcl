@@ -49,7 +49,7 @@ proc clear_of_macros {x y} {
   list $x $y
 }
 
-# Put a delay buffer ahead of a bank driver.
+# Put a delay buffer ahead of a memory driver.
 proc add_branch_delay {driver} {
   set block [ord::get_db_block]
   set input [$driver findITerm A]
@@ -66,7 +66,7 @@ proc add_branch_delay {driver} {
   $input connect $delayed
 }
 
-# Take out the delay buffer next to a bank driver, if it has one.
+# Take out the delay buffer next to a memory driver, if it has one.
 proc remove_branch_delay {driver} {
   set block [ord::get_db_block]
   set input [$driver findITerm A]
@@ -85,8 +85,8 @@ proc remove_branch_delay {driver} {
   return 0
 }
 
-# Offset of each bank's memories from the mean arrival of their registers
-# at both corners, ps, as a dict of bank driver to {slow fast line}.
+# Offset of each memory driver's memories from the mean arrival of their
+# registers at both corners, ps, as a dict of driver to {slow fast line}.
 proc memory_branch_offsets {estimate} {
   set block [ord::get_db_block]
   {*}$estimate
@@ -114,11 +114,11 @@ proc memory_branch_offsets {estimate} {
   return $offsets
 }
 
-# Add or take out delay buffers where a bank is off by more than the
+# Add or take out delay buffers where a memory is off by more than the
 # tolerance on the mean of the two corners. The branch has fewer and smaller
 # stages than the register tree, so its delay falls further at the fast
 # corner, and balancing the mean puts the two corners on either side of the
-# registers. Returns the number of banks changed.
+# registers. Returns the number of memory drivers changed.
 proc adjust_memory_branches {offsets tolerance} {
   set block [ord::get_db_block]
   set changed 0
@@ -142,7 +142,7 @@ proc branch_lines {offsets} {
   join [lmap {name offset} $offsets { lindex $offset 2 }] \n
 }
 
-# Tune on one estimate until no bank moves, then report.
+# Tune on one estimate until no memory driver moves, then report.
 proc tune_memory_branches {estimate tolerance rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     if {![adjust_memory_branches [memory_branch_offsets $estimate] $tolerance]} break
@@ -216,7 +216,21 @@ proc build_memory_branches {macros} {
     [$driver findITerm A] connect $net
     set bank_net [make_clock_net clknet_memory_$bank]
     [$driver findITerm Y] connect $bank_net
-    foreach pin $pins { $pin connect $bank_net }
+
+    # A driver at each memory's clock pin. Driven straight from the bank
+    # driver, the memories of a bank spread by about 50 ps along its wire
+    # (run r10), and each driver's delay is now tuned alone.
+    set index 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      lassign [clear_of_macros [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      set name clkbuf_memory_${bank}_[incr index]
+      set buffer [make_clock_buffer $::env(FLOW_MEMORY_CLOCK_REPEATER) $name $x $y]
+      [$buffer findITerm A] connect $bank_net
+      set net [make_clock_net clknet_memory_${bank}_$index]
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+    }
     puts [format "cts: memory branch %s, %d memories, %d repeaters, driver at (%.1f, %.1f) um" $bank [llength $pins] \
       [llength $points] [expr {$gap_x / 1000.0}] [expr {$gap_y / 1000.0}]]
   }

@@ -69,8 +69,21 @@ export FLOW_HOLD_SETUP_MARGIN := 10
 export FLOW_GATE_BALANCE := 10
 export FLOW_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 
-# memory clock branches: root tap and bank drivers, repeaters every 60 um,
-# arrival within 8 ps of the bank's registers on the mean of SS and FF
+# skew of failing capture registers after the tree: delay buffers of about
+# 20 ps at SS each, at most three a round, and the slack that the paths the
+# register launches keep
+export FLOW_SKEW_DELAY := 20
+export FLOW_SKEW_MAX_BUFFERS := 3
+export FLOW_SKEW_MARGIN := 30
+
+# slew and capacitance repair at global route and in the ECO, % of the
+# limits held back for the wires that detailed routing changes
+export FLOW_SLEW_MARGIN := 10
+export FLOW_CAP_MARGIN := 10
+
+# memory clock branches: root tap, bank drivers and a driver at each memory,
+# repeaters every 60 um, arrival within 8 ps of each memory's registers on
+# the mean of SS and FF
 export FLOW_MEMORY_CLOCK_BUFFER := BUFx12f_ASAP7_75t_R
 export FLOW_MEMORY_CLOCK_REPEATER := BUFx4_ASAP7_75t_R
 export FLOW_MEMORY_CLOCK_STEP := 60
