@@ -252,6 +252,12 @@ proc skew_endpoints {ports round} {
 }
 
 set start [clock seconds]
+puts "cts: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4]"
+estimate_parasitics -placement
+puts "cts: memory skew [elapsed $start] s"
+report_worst_slack -max -digits 1
+
+set start [clock seconds]
 set ports [port_registers]
 set skewed 0
 for {set round 1} {$round <= 2} {incr round} {

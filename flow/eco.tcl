@@ -83,12 +83,11 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
 
-  # Balance the memory drivers on the extracted wires. At the tree stage they
-  # are balanced on estimates, and on run r10's final layout the register
-  # tree's real wires had moved the registers 2 to 62 ps later than the
-  # memories. A new delay buffer's short nets carry no parasitics until the
-  # next extraction.
-  puts "eco: memory drivers against their registers\n[tune_memory_branches {} $::env(FLOW_MEMORY_CLOCK_TOLERANCE) 4]"
+  # Skew the memories again on the extracted wires, where the register
+  # tree's real wires have moved the registers against the memories (run
+  # r10: 2 to 62 ps). A new delay buffer's short nets carry no parasitics
+  # until the next extraction.
+  puts "eco: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4]"
 
   # slew and capacitance, then setup
   repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)

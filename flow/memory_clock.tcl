@@ -235,3 +235,69 @@ proc build_memory_branches {macros} {
       [llength $points] [expr {$gap_x / 1000.0}] [expr {$gap_y / 1000.0}]]
   }
 }
+
+# Worst setup slack into and out of the memories on a memory driver, ps.
+proc memory_slacks {driver} {
+  set into Inf
+  set out Inf
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+      if {![string is double -strict $slack]} continue
+      if {[$pin isInputSignal]} { set into [expr {min($into, $slack)}] } else { set out [expr {min($out, $slack)}] }
+    }
+  }
+  list $into $out
+}
+
+# Skew the memories for setup. Balanced on the registers around them, the
+# reorder memories of one bank lost 48 ps on their enable paths at the tree
+# stage while their read paths kept 394 ps. Where one side of a memory is
+# short of the target and the other has more, its clock moves by delay
+# buffers of about FLOW_SKEW_DELAY ahead of its driver, later for the write
+# side and earlier (one buffer taken out) for the read side, no further than
+# the short side needs. Returns a line for each memory driver.
+proc skew_memories {target rounds} {
+  set block [ord::get_db_block]
+  set step $::env(FLOW_SKEW_DELAY)
+  set before {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set moves {}
+    foreach driver [$block getInsts] {
+      if {![string match clkbuf_memory_* [$driver getName]]} continue
+      lassign [memory_slacks $driver] into out
+      if {$into eq "Inf" || $out eq "Inf"} continue
+      if {$round == 1} { dict set before [$driver getName] [list $into $out] }
+      if {$into < $target && $out - $into >= 2 * $step} {
+        set shift [expr {min(($out - $into) / 2.0, $target - $into)}]
+        lappend moves [list $driver [expr {max(1, min(3, int(ceil($shift / $step))))}]]
+      } elseif {$out < $target && $into - $out >= 2 * $step} {
+        lappend moves [list $driver -1]
+      }
+    }
+    set moved 0
+    foreach move $moves {
+      lassign $move driver count
+      if {$count < 0} {
+        incr moved [remove_branch_delay $driver]
+      } else {
+        for {set index 0} {$index < $count} {incr index} { add_branch_delay $driver }
+        incr moved
+      }
+    }
+    if {!$moved} break
+  }
+  sta::worst_slack_cmd max
+  set lines {}
+  dict for {name slacks} $before {
+    lassign [memory_slacks [$block findInst $name]] into out
+    lappend lines [format "  %-28s setup into %7.1f, out of %7.1f ps; before %7.1f, %7.1f ps" $name $into $out {*}$slacks]
+  }
+  join $lines \n
+}
+

@@ -88,6 +88,9 @@ export FLOW_MEMORY_CLOCK_BUFFER := BUFx12f_ASAP7_75t_R
 export FLOW_MEMORY_CLOCK_REPEATER := BUFx4_ASAP7_75t_R
 export FLOW_MEMORY_CLOCK_STEP := 60
 export FLOW_MEMORY_CLOCK_TOLERANCE := 8
+# then skewed for setup: a memory whose write or read paths keep less than
+# this slack, ps, moves toward the other side
+export FLOW_MEMORY_SKEW_TARGET := 50
 
 # routed ECO: hold margin and the setup slack that an endpoint keeps after
 # its delay buffers, each worth about 12 ps at FF and 25 ps at SS
