@@ -68,21 +68,6 @@ detailed_placement
 global_route -end_incremental
 puts "grt: hold repair [expr {[clock seconds] - $start}] s"
 
-# Repair setup once more on the estimate of the repaired design, then route
-# every net globally again. In run r12 the first setup repair ended at -0.1
-# ps, and after the hold repair and the incremental routes the stage's
-# estimate read -82.4 ps. A second repair ended at -13.0 ps after an
-# incremental route, which left 664 channel edges over capacity by up to 6
-# tracks; the whole route again has none, at -20.5 ps.
-set start [clock seconds]
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 5
-global_connect
-detailed_placement
-global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -congestion_iterations 10 \
-  -allow_congestion -verbose
-puts "grt: second setup repair and global route [expr {[clock seconds] - $start}] s"
-
 # Insert diodes where the routed wires break the antenna rules.
 set start [clock seconds]
 repair_antennas -iterations 5 -ratio_margin 20
