@@ -9,7 +9,8 @@ are named by their ``+test=`` argument, and protocol model checks by their
 names in the protocol model guide. R12 to R16 come from the second reading,
 in which nothing was run. R17 and R18 were found by the link protocol model
 after the initialization exchange was added, and reviewed the same way. F1
-to F5 come from reading the reports of runs r07 and r08 during closure.
+to F5 come from reading the reports of runs r07 and r08 during closure, and
+F6 from comparing the flow's timing with sign-off's on run r11.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,8 @@ to F5 come from reading the reports of runs r07 and r08 during closure.
    * - F1
      - serious
      - Each memory hung on the nearest free leaf of the register tree through a BUFx4. The reorder memories stood up to 217 um from a suitable leaf, and on the final layout of run r08 the memories arrived 61 to 143 ps after their registers at SS, which cost hold at the memory inputs at FF.
-     - A clock branch for each bank, from a tap beside the clock pin through repeaters into the bank's pin gap, with delay buffers ahead of the bank driver balanced on the mean of SS and FF against the bank's registers, and adjusted again at global route.
-     - Run r10: the clock report of every stage and of the final layout, each bank and each memory against its registers at SS and FF.
+     - A clock branch for each bank, from a tap beside the clock pin through repeaters into the bank's pin gap, and a driver at each memory's clock pin. Each memory driver is first balanced on the mean of SS and FF against its memory's registers, then skewed for setup at the clock tree and again in the routed ECO: a memory whose write or read paths keep less than 50 ps moves toward the other side by delay buffers ahead of its driver. The intended arrival is therefore set per memory by its paths, not a fixed offset, and the 15 ps tolerance of the finding is not the measure.
+     - Runs r10 (branches balanced on the registers), r12 (per-memory drivers and the skew, judged at the tree and global route stages) and r13 and r14 (sign-off, where no memory pin is among the setup misses): the clock report of every stage, each memory against its registers at SS and FF, and the ECO's slack into and out of each memory.
    * - F2
      - serious
      - The routed ECO repaired on extracted wires and then routed every net again on fresh global routes, so the timing after it was not the timing it had repaired. In run r08 setup went from -12.1 ps at global route to -128.8 ps after the ECO, through hold buffers judged with no wire on their nets.
@@ -135,3 +136,9 @@ to F5 come from reading the reports of runs r07 and r08 during closure.
      - The port registers sat wherever the placer put their unit. ``e_tx_data[15]`` missed its output budget by 21 ps in run r08, and west inputs missed hold at SS into ``u_tx_stamp.s1_data``.
      - None kept. Holding the port registers in an 8 um strip at their edge through global placement gave 1,255 global-route overflows in the strips and 17% more wire, and stretched the paths behind the registers to -171 ps (run r10a). The port paths are repaired by the flow at every stage, hold at both corners included.
      - Runs r10a (the strip) and r10 (without it): sign-off's port budgets and the port-register spread on the final layout of r10.
+
+   * - F6
+     - serious
+     - The flow read its constraints before any parasitics, with the slow and fast corners together, so ``at_mean_arrival`` chose one reference register on wire-less latencies for both corners. Sign-off chooses, at each corner, the register nearest the mean on the extracted wires. On run r11's final layout the flow's register ran 12.2 ps later than sign-off's at FF: the flow read +0.6 ps of hold at ``e_rx_data[187]`` where sign-off read -11.5 ps, and +9.6 ps at the output ``e_tx_data[48]`` where sign-off read -2.2 ps.
+     - ``constraints/flow.sdc`` moves each port budget by the difference between the flow's reference register and sign-off's at each loaded corner, toward the harder check, and the global route, ECO and final stages read it after their parasitics.
+     - Run r11's final layout read again (-11.7, -5.7 and -2.2 ps against sign-off's -11.5, -5.7 and -2.2 ps) and run r13, whose flow figures for setup, hold and slew equal sign-off's.

@@ -5,9 +5,10 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure in the tables on this page comes from the final layout of
-run r08, which is not signed off, and will be replaced when the final run
-lands.
+measured figure on this page comes from the final layout of run r13, which
+is release 1.0, unless the text names another run. Release 1.0 is not signed
+off, with a worst setup slack of -20.9 ps and a worst hold slack of -5.5 ps
+at sign-off.
 
 Building the views
 ------------------
@@ -130,23 +131,21 @@ below them feed the rails and the macros.
    * - ``VSS``
      - M9
      - vertical
-     - 1.6
+     - 0.6
      - 21.6
      - x 8.320
      - 15
    * - ``VDD``
      - M9
      - vertical
-     - 1.6
+     - 0.6
      - 21.6
-     - x 11.520
+     - x 10.520
      - 15
 
 The M8 straps run from x 4.320 to 318.816 um and the M9 straps from y 4.311
 to 211.419 um. The block has no other supply pin, so your grid must land on
-these straps. Note that the current grid script draws the M9 straps 0.6 um
-wide at the same pitch, so the ``VDD`` M9 straps will move closer to the
-``VSS`` ones in the final run. Take the strap positions from that run's LEF.
+these straps.
 
 Keep-outs
 ---------
@@ -169,7 +168,8 @@ The figures are measured on the final layout, midway between early and late
 arrival. The first is from an ideal edge at the pin, as the timing model
 assumes. The second is with the drivers of the constraints at the pin
 (BUFx4 on ``core_clk``, BUFx2 on ``ring_clk``), because the pin's net is
-about 30 fF and a slow edge there delays the whole tree.
+large and a slow edge there delays the whole tree. On run r08 the net was
+about 30 fF.
 
 .. list-table::
    :header-rows: 1
@@ -184,43 +184,47 @@ about 30 fF and a slow edge there delays the whole tree.
      - south, x 162.540
      - 909 ps
      - SS
-     - 406.0 (324.0 to 481.1)
-     - 463.2 (379.0 to 536.0)
+     - 424.5 (353.4 to 506.3)
+     - 479.7 (406.7 to 559.5)
    * -
      -
      -
      - TT
-     - 298.2 (242.5 to 367.0)
-     - 328.4 (272.0 to 396.4)
+     - 313.7 (261.7 to 384.4)
+     - 343.2 (291.3 to 414.0)
    * -
      -
      -
      - FF
-     - 235.6 (195.4 to 298.7)
-     - 253.4 (213.5 to 316.8)
+     - 248.9 (208.4 to 311.9)
+     - 266.9 (227.1 to 330.6)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 110.9 (103.7 to 123.3)
-     - 150.2 (143.2 to 162.1)
+     - 114.4 (107.0 to 126.9)
+     - 157.9 (150.8 to 169.9)
    * -
      -
      -
      - TT
-     - 79.7 (74.4 to 88.2)
-     - 104.0 (99.0 to 112.2)
+     - 81.9 (76.0 to 91.0)
+     - 108.8 (103.2 to 117.4)
    * -
      -
      -
      - FF
-     - 62.1 (57.9 to 68.5)
-     - 78.1 (74.0 to 84.2)
+     - 63.7 (58.9 to 70.8)
+     - 81.3 (76.7 to 88.0)
 
-The memory clock pins arrive after the registers, at a mean of 578.1 ps at
-SS with the driver, which the block's own timing accounts for. The two
-clocks are asynchronous, and every crossing inside the block is
-synchronized.
+The flow skews the clock of each memory for setup, so the memory clock pins
+do not arrive with the registers. At SS with the driver their mean is
+539.1 ps (387.5 to 721.1), against 479.7 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 63.7 to 225.2 ps after its own
+registers, and the replay and receive delay memories (``u_replay``,
+``u_rx_delay``) clock 5.7 to 108.2 ps before theirs. The block's own timing
+covers these offsets. The two clocks are asynchronous, and every crossing
+inside the block is synchronized.
 
 Resets
 ------
@@ -333,111 +337,111 @@ difference, model minus block, at any one port of the group at each corner.
      - FF
    * - ``w_`` inputs
      - setup
-     - 20.6
-     - 9.2
-     - 25.1
-     - -17.1
-     - -15.9
+     - 35.8
+     - 26.4
+     - -39.9
+     - -27.6
+     - -21.0
    * -
      - hold
-     - 375.2
-     - 428.1
-     - -85.4
-     - -48.9
-     - -31.4
+     - 371.3
+     - 427.4
+     - -85.8
+     - -49.6
+     - -32.7
    * - ``w_`` outputs
      - latest
-     - 864.3
-     - 957.9
-     - -93.6
-     - -54.6
-     - -36.0
+     - 839.1
+     - 929.1
+     - -90.0
+     - -52.9
+     - -35.4
    * -
      - earliest
-     - 591.1
-     - 575.4
-     - 34.8
-     - 35.5
-     - 33.1
+     - 594.4
+     - 577.4
+     - 33.9
+     - 36.9
+     - 32.9
    * - ``e_`` inputs
      - setup
-     - -94.6
-     - -81.9
-     - -25.5
-     - -17.6
-     - -13.5
+     - -127.2
+     - -117.8
+     - -45.6
+     - -28.9
+     - -20.8
    * -
      - hold
-     - 368.3
-     - 417.6
-     - -83.9
-     - -50.0
-     - -34.0
+     - 382.3
+     - 426.6
+     - -87.7
+     - -54.3
+     - -38.1
    * - ``e_`` outputs
      - latest
-     - 879.2
-     - 947.8
-     - -68.7
+     - 869.7
+     - 928.9
+     - -71.3
      - -39.4
-     - -26.1
+     - -26.4
    * -
      - earliest
-     - 673.7
-     - 634.1
-     - 56.1
-     - 44.0
-     - 35.3
+     - 682.2
+     - 646.3
+     - 57.5
+     - 43.9
+     - 34.5
    * - ``r_`` inputs
      - setup
-     - 861.0
-     - 884.2
-     - -23.2
-     - -17.2
-     - -13.9
+     - 893.4
+     - 914.5
+     - -21.1
+     - -15.9
+     - -13.1
    * -
      - hold
-     - 30.1
-     - 78.8
-     - -49.8
-     - -31.3
-     - -20.7
+     - 53.2
+     - 105.1
+     - -53.5
+     - -33.4
+     - -22.2
    * - ``r_`` outputs
      - latest
-     - 325.5
-     - 363.9
-     - -38.4
-     - -24.5
-     - -16.3
+     - 347.6
+     - 391.8
+     - -44.2
+     - -28.0
+     - -18.7
    * -
      - earliest
-     - 281.7
-     - 270.6
-     - 11.8
-     - 8.6
-     - 7.5
+     - 292.2
+     - 286.6
+     - 9.2
+     - 7.4
+     - 6.7
    * - ``scan_out``
      - latest
-     - 772.6
-     - 848.1
-     - -80.0
-     - -47.0
-     - -31.5
+     - 792.3
+     - 870.2
+     - -79.8
+     - -48.6
+     - -34.4
    * -
      - earliest
-     - 440.4
-     - 420.1
-     - 33.5
-     - 32.4
-     - 29.6
+     - 485.3
+     - 465.8
+     - 40.5
+     - 35.2
+     - 33.4
 
-Apart from setup at the west inputs at SS, where the model asks up to 25 ps
-more, the model is optimistic, by up to 94 ps at SS. Most of it comes from
-the 5% derates and from the slow edge that the BUFx4 of the constraints gives
-at ``core_clk``, which clocks the registers 57 ps later at SS. Both are in
+The largest difference in every group lies on the optimistic side, and at
+SS it reaches 90.0 ps (the latest ``w_`` outputs). Most of it comes from the
+5% derates and from the slow edge that the BUFx4 of the constraints gives at
+``core_clk``, which clocks the registers 55.2 ps later at SS. Both are in
 the block's own timing and not in the model. In addition, a hold check at
 your receiving registers sees the model's one output figure, which is up to
-56 ps later than the block's earliest. Add these differences as margin on the
-model's arcs, or time the block flat with its netlist and parasitics.
+57.5 ps later than the block's earliest. Add these differences as margin on
+the model's arcs, or time the block flat with its netlist and parasitics.
 ``make views`` writes the full table to ``reports/model_compare.txt``.
 
 The installed fast view of the RVT XOR and XNOR gates is a later release
@@ -466,18 +470,17 @@ findings as its source, and OpenSTA reads each model.
 Open items
 ----------
 
-- The tables on this page come from run r08, which is not signed off. The
-  views were built again from the final layout of run r10 (also not signed
-  off, worst setup -56.1 ps and worst hold -11.5 ps), and its own figures
-  are in ``reports/clocks_*.txt`` and ``reports/model_compare.txt`` of that
-  build. There the ``core_clk`` insertion from an ideal edge is 423.7 ps at
-  SS (354.4 to 489.0) and 248.9 ps at FF (209.7 to 300.4), and the model is
-  optimistic by up to 90.5 ps at SS, as in r08.
-- Run r10 has the 0.6 um M9 straps of the current grid (15 for each supply
-  at a 21.6 um pitch), where r08 had 1.6 um straps. Take the strap positions
-  from the LEF of the run that you integrate.
+- Release 1.0 is not signed off. The worst setup slack is -20.9 ps at SS,
+  where 28 of 19,332 endpoints miss. The worst hold slack is -5.5 ps at FF,
+  on an east input that goes straight into its register (``e_rx_data[95]``).
+- At SS and TT, 3 of the 1,106 ``core_clk`` port registers clock further
+  from the mean register arrival than the 45.45 ps that sign-off allows. The
+  worst (``u_reorder.stage_data[0]``) clocks 54.2 ps after the mean of
+  479.7 ps at SS, and 48.1 ps after it at TT.
+- Sign-off finds 3 pins over the 320 ps slew limit at SS, the worst at
+  338.1 ps on a hold buffer that the ECO added.
 - The model's differences to the block's own timing listed above are not
   folded into the model.
 - With the shift constraints, ``check_setup`` reports 10,593 unconstrained
-  endpoints on the final layout of run r08. Their cause has not been read
-  yet.
+  endpoints on the final layout of run r13, the same count as on run r08.
+  Their cause has not been read.

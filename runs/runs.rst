@@ -166,6 +166,50 @@ of routing.
      - 35,610
      - 54,134
      - 68,792 without fill
+   * - r12
+     - c0eca68 from r10's placement, then trial endings of global route
+     - global route
+     - -20.5
+     - -428
+     - -33.6 (estimate)
+     - 0
+     - not run
+     - 35,693 at global route
+     - 54,134
+     - not counted
+   * - r13
+     - clean checkout of c0eca68
+     - GDS, whole sign-off run
+     - -20.9
+     - -148
+     - -5.5 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,815
+     - 54,134
+     - 71,521 (sign-off's placed_cells)
+   * - r14
+     - clean checkout of 8a4f8b5
+     - ECO, killed for memory during its detailed route
+     - -105.8 (extracted before the ECO)
+     - -6,521
+     - not read
+     - 0
+     - 0 (router, before the ECO)
+     - not read
+     - not read
+     - not counted
+   * - r15
+     - 8a4f8b5's ECO on r13's ECO database, a second round
+     - GDS, whole sign-off run
+     - -9.2
+     - -64
+     - -1.3 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,834
+     - 54,134
+     - not counted
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -197,3 +241,6 @@ Records
 - ``r10_closure_flow.rst``: memory clock branches, hold at global route,
   shift hold in the flow and a routed ECO that keeps its guides, with a whole
   sign-off run, and run r11, the same ECO with its patch shapes kept.
+- ``r12_skew.rst``: sign-off's port references in the flow, skewed memories
+  and registers, a second setup repair at global route; run r13, a clean
+  checkout taken to sign-off; run r15, a second ECO round.

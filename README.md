@@ -10,54 +10,54 @@ CRC, puts flits back in order behind a gap and answers with ACKs and
 selective NAKs. It is one flat level, `forth_fec`, in ASAP7 at 1.1 GHz, with
 16 `fakeram_256x128` and 2 `fakeram7_64x256` macros.
 
-![routed layout](runs/r10_final.png)
+![routed layout](runs/r13_final.png)
 
-The picture shows the cells of run r10's final layout (macros dark, flops
+The picture shows the cells of run r13's final layout (macros dark, flops
 blue, logic grey, buffers green, fill light grey): the reorder banks in the
 west third, the replay banks in the east third, the receive delay pair in
 the middle and the central channel that carries both buses.
 
-The design is **not signed off**. The RTL is frozen at commit 1010fa8 with
-the outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
-corrects a simulation assertion and synthesizes to the same netlist). Run r10
-took it through every stage to a routed GDS with the closure flow of commit
-f7b0a1e, and a whole `signoff run` on that GDS ended in SIGNOFF FAIL with 23
-checks passing. Run r11 repeated its ECO with the database saved before
-extraction, and routing, DRC and LVS then passed as well. What failed is listed in `signoff/pending` and below. The
-figures in the table come from that run unless a column says otherwise.
+The design is **not signed off**. Release 1.0 (see
+`doc/release_notes.rst`) is run r13: a clean checkout of commit c0eca68
+through one `make signoff` and `make views`. Its whole `signoff run` ended in
+SIGNOFF FAIL with 24 checks passing; what failed is listed in
+`signoff/pending` and below. The RTL is frozen at commit 1010fa8 with the
+outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
+corrects a simulation assertion and synthesizes to the same netlist). The
+figures in the table come from run r13 unless a column says otherwise.
 
 ## Targets and results
 
-| Target | Bound | r10 | r08 | Source |
+| Target | Bound | r13 (release 1.0) | r10 | Source |
 |---|---|---|---|---|
 | New-flit throughput, transmit and receive | at least 256 Gb/s | 265.1 Gb/s | 265.1 Gb/s | `signoff` bench and goals |
 | Transmit, receive and retry latency | at most 8, 18 and 5 cycles | 6, 17 and 4 | 6, 17 and 4 | `signoff` bench and goals |
-| The same, by the workload run on the final netlist | as above | 265.1 Gb/s, 6, 17 and 4 | not read | `signoff` gatesim |
+| The same, by the workload run on the final netlist | as above | 265.1 Gb/s, 6, 17 and 4 | 265.1 Gb/s, 6, 17 and 4 | `signoff` gatesim |
 | Bench on the synthesized and final netlists | passes | 24 of 24 | 24 of 24 | `signoff` gatesim |
-| Coverage | 90% of lines and branches | 99.5% and 97.9% | 99.4% and 97.7% | `signoff` coverage |
-| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | -56.1 ps, 25 endpoints | -128.8 ps, 61 endpoints | `signoff` slack |
-| Output budgets, SS | slack at least 0 | -2.2 ps, 1 port | -21.0 ps, 1 port | `signoff` slack |
-| Hold, func and shift, SS, TT and FF | slack at least 0 | -11.5 ps (FF), 19 endpoints | -9.5 ps (FF), 42 endpoints | `signoff` slack |
-| Clock slew at register pins, TT | at most 60 ps | passes | passes | `signoff` clocks |
-| Data slew, SS | at most 320 ps | 352.1 ps at 30 pins | 369.5 ps at 34 pins | `signoff` electrical |
-| Routing rules on the database | none | passes (r11) | passes | `signoff` routing |
-| Static IR drop | at most 2.5% per rail | 1.57% | 0.73% | `signoff` ir |
-| DRC | no class beyond a stock block's | passes in the 146 sampled windows (r11) | 294 M7.W.2 (sampled) | `signoff` drc |
-| LVS (pins and nets, no device deck for ASAP7) | clean | passes (r11) | passes | `signoff` lvs |
+| Coverage | 90% of lines and branches | 99.5% and 97.9% | 99.5% and 97.9% | `signoff` coverage |
+| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | -20.9 ps, 28 endpoints | -56.1 ps, 25 endpoints | `signoff` slack |
+| Output budgets, SS | slack at least 0 | passes | -2.2 ps, 1 port | `signoff` slack |
+| Hold, func and shift, SS, TT and FF | slack at least 0 | -5.5 ps (FF), 2 endpoints; -2.1 ps (SS), 1; TT passes | -11.5 ps (FF), 19 endpoints | `signoff` slack |
+| Clock slew at register pins, TT | at most 60 ps | 46.6 ps | passes | `signoff` clocks |
+| Port-register skew | within 5% of the period of the mean | 54.2 ps at SS, 48.1 ps at TT, 3 registers | passes | `signoff` clocks |
+| Data slew | at most 320 ps | 338.1 ps at 3 pins (SS); TT and FF pass | 352.1 ps at 30 pins (SS) | `signoff` electrical |
+| Routing rules on the database | none | passes | passes (r11) | `signoff` routing |
+| Static IR drop | at most 2.5% per rail | 0.96% | 1.57% | `signoff` ir |
+| DRC | no class beyond a stock block's | passes in the sampled windows | passes (r11) | `signoff` drc |
+| LVS (pins and nets, no device deck for ASAP7) | clean | passes | passes (r11) | `signoff` lvs |
 | Die area | at most 69,711 um2 | 69,710 um2 | 69,710 um2 | `signoff` goals |
-| SLVT share | at most 35% of instances | 5.2% | 2.7% | own check |
+| SLVT share | at most 35% of instances | 3.5% | 5.2% | own check |
 | Own checks (scan shift, reset X, SLVT, outline, withdrawn macro, clock-slew constraint) | pass | 6 of 6 | 6 of 6 | `make own-checks` |
 
-Run r08 used commit 26c6393 with the supply grid of commit a215af3. Run r10
-used commit f7b0a1e, whose clock tree stage differs from the one that ran
-(commit 57bbcbc) only in how its report is written. The ECO of r10 saved its
-database after extracting the wires, which drops the detailed router's patch
-shapes, so routing, DRC and LVS failed on the missing patches. Run r11 is
-the same ECO from r10's routed database with `flow/eco.tcl` saving before it
-extracts (commit 2563d25): its timing is identical to r10's, and
-`signoff run --only routing,drc,lvs,slack,electrical` on its GDS passed
-routing, DRC and LVS, with slack and electrical open as listed. The other
-checks were not run again on r11. Paths that touch the memories are timed with the memories'
+Run r13 used commit c0eca68 from a clean checkout, with an empty `build/`.
+Run r15 took r13's ECO database through the ECO stage once more, as a
+second round, in the working tree: the flow's own extraction then read
+-9.2 ps of setup and -1.3 ps of hold at FF, with 21 slew pins on one net
+(see `runs/r12_skew.rst` for its sign-off run). Run r14, a clean checkout
+of commit 8a4f8b5 with another end of the global route stage, extracted at
+-105.8 ps before its ECO and was then killed for memory. Commit 1f43928
+returned to c0eca68's flow, so the flow in the repository is the one that
+made release 1.0. Paths that touch the memories are timed with the memories'
 typical-only views, so those figures are estimates, as is the power of the
 memories.
 
@@ -99,44 +99,53 @@ Closed:
 - The RTL of every unit with its 18 macros, frozen at commit 1010fa8. The
   bench's twelve runs pass on the RTL and on both netlists, coverage is in
   CI, and the mutants are caught above the bars with two survivors that
-  change no port (see the bench guide). The link protocol model now follows
+  change no port (see the bench guide). The link protocol model follows
   the specification's form of the initialization rules and passes.
 - The outline at 53% utilization (323.136 x 215.730 um die), derived in the
   plan from the r05 placement and now a locked goal.
 - The constraints of both modes against the specification's port entries:
-  `signoff run --only lock,sdc` passes 23 of 23 items in both modes.
+  the sign-off run of r13 passed its `sdc`, `constrained` and `exceptions`
+  checks.
 - The flow to GDS, each stage saving its database: scan chains, a clock tree
-  with balanced gates and a clock branch for each memory bank, port
+  with balanced gates, a clock branch for each memory bank with a driver at
+  each memory, memories and capture registers skewed for setup, port
   buffers, hold repair after the tree, after global route and at the
   endpoint pins in the routed ECO, detailed routing with no router
   violation, fill and streaming.
-- The routed ECO no longer damages setup: in r10 it closed hold on its own
-  extraction (+6.1 ps at SS, +0.6 ps at FF) and cut setup TNS from -1,440
-  to -283 ps, where r08's ECO took setup from -12 to -129 ps.
-- Routing rules, DRC in the sampled windows and LVS pass on the final
-  layout of run r11, whose ECO keeps the router's patch shapes.
+- The flow times the port budgets as sign-off does: in run r13 its final
+  setup, hold and slew figures equal sign-off's (`runs/r12_skew.rst`).
+- Routing rules, DRC in the sampled windows, LVS, IR drop (0.96%),
+  equivalence, gate-level simulation, power and the goals pass on release
+  1.0's layout (run r13).
 - `make views` builds the hand-off views from the final database, and
-  `doc/integration.rst` describes them. They were built from run r10.
+  `doc/integration.rst` describes them. Release 1.0's views were built by
+  run r13 from a clean checkout.
 - CI passed all eight parts in 974 s through `.ci/run` in a clean clone with
-  an empty HOME at commit e755749, against about 38 minutes before.
+  an empty HOME at commit e755749, against about 38 minutes before. The
+  commits since then change the flow after placement and the documents,
+  which CI does not run.
 
-Open, each in `signoff/pending` with its figure (run r10):
+Open, each in `signoff/pending` with its figure (run r13):
 
-- Setup: -56.1 ps on 25 endpoints (runs r10 and r11). The register tree spreads its arrivals
-  over 135 ps at SS, and the worst path loses 92 ps to it. The memories,
-  balanced within 8 ps on the routed estimate, arrive 2 to 62 ps early on
-  the final layout, which costs the reorder memories' address paths (see
-  `runs/r10_closure_flow.rst`).
-- Hold: -11.5 ps on 19 endpoints at FF, east inputs straight into their
-  registers. The flow's own extraction read +0.6 ps on the same layout, and
-  the difference on port paths has not been explained.
-- Data slew: 30 pins over 320 ps at SS and 35 at FF, not read yet.
-- DRC is judged on the 146 of 726 windows that the command samples, where
-  run r11 passes.
-- Memory clocks: within 15 ps of their registers at SS on the routed
-  estimate, but not on the final layout, and the fast corner runs 12 to 36
-  ps earlier than the slow one.
+- Setup: -20.9 ps on 28 endpoints, `fix_data[181]` into
+  `u_rx_check.s15_tree[45]` and the window's control paths. A second ECO
+  round on the same database read -9.2 ps in the flow (run r15).
+- Hold: -5.5 ps on 2 endpoints at FF (east inputs straight into their
+  registers) and -2.1 ps on 1 endpoint at SS (a reorder memory's enable,
+  whose clock the flow skewed later for setup).
+- Data slew: 3 pins at SS, the inputs of hold buffers that the ECO put at
+  endpoint pins, worst 338.1 ps.
+- Port-register skew: 3 registers behind the clock gate of
+  `u_reorder.stage_clk` arrive 54.2 ps after the mean at SS, against 45.5
+  ps. The tree stage only delays gates whose registers are early.
+- Memory clocks (review finding F1): each memory is now placed by its
+  setup paths rather than balanced on its registers, so the reorder
+  memories arrive up to 225 ps after their registers at SS by design. The
+  finding's 15 ps tolerance against a fixed offset is not the measure any
+  more (`doc/design_review.rst`).
+- Run-to-run variation: clean checkouts of the same flow do not place
+  byte-identically at 4 threads, and the global route stage's end moved by
+  up to 30 ps of setup between runs r12, r13 and r14.
+- DRC is judged on the windows that the command samples.
 - The port register strips were tried and taken out (run r10a): they
   congested global route.
-- Release 1.0 has not been made: no `make signoff` from a clean checkout
-  has been run to the end.
