@@ -115,7 +115,7 @@ F6 from comparing the flow's timing with sign-off's on run r11.
      - serious
      - Each memory hung on the nearest free leaf of the register tree through a BUFx4. The reorder memories stood up to 217 um from a suitable leaf, and on the final layout of run r08 the memories arrived 61 to 143 ps after their registers at SS, which cost hold at the memory inputs at FF.
      - A clock branch for each bank, from a tap beside the clock pin through repeaters into the bank's pin gap, and a driver at each memory's clock pin. Each memory driver is first balanced on the mean of SS and FF against its memory's registers, then skewed for setup at the clock tree and again in the routed ECO: a memory whose write or read paths keep less than 50 ps moves toward the other side by delay buffers ahead of its driver. The intended arrival is therefore set per memory by its paths, not a fixed offset, and the 15 ps tolerance of the finding is not the measure.
-     - Runs r10 (branches balanced on the registers), r12 (per-memory drivers and the skew, judged at the tree and global route stages) and r13 and r14 (sign-off, where no memory pin is among the setup misses): the clock report of every stage, each memory against its registers at SS and FF, and the ECO's slack into and out of each memory.
+     - Runs r10 (branches balanced on the registers), r12 (per-memory drivers and the skew, judged at the tree and global route stages) and r13 (sign-off: the five worst setup endpoints that its report lists are registers, and its one hold miss at SS is a reorder memory's enable, which the skew clocks later): the clock report of every stage, each memory against its registers at SS and FF, and the ECO's slack into and out of each memory.
    * - F2
      - serious
      - The routed ECO repaired on extracted wires and then routed every net again on fresh global routes, so the timing after it was not the timing it had repaired. In run r08 setup went from -12.1 ps at global route to -128.8 ps after the ECO, through hold buffers judged with no wire on their nets.

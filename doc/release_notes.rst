@@ -1,0 +1,94 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``forth_fec`` was built by run r13: a clean checkout of
+commit c0eca68 in a new folder with an empty ``build/``, through one ``make
+signoff`` and then ``make views``. The flow in the release commit is the
+same as c0eca68's. Only documents, ``signoff/pending`` and
+``runs/signoff.csv`` differ.
+
+**The block is not signed off.** The ``signoff run`` of ``make signoff``
+ended in SIGNOFF FAIL for ``forth_fec``, with 24 checks passing and slack,
+clocks, electrical and record failing. The record check failed only
+because ``runs/signoff.csv`` still held an older run's figures, and the
+release commit records r13's. ``signoff run --release`` on the same layout, with r13's figures recorded and the pending list renewed, ended SIGNOFF FAIL with 25 checks passing, because the release bars allow no open item: slack, clocks and electrical failed. The own checks passed 6 of
+6, and ``make views`` wrote every view.
+
+Contents
+~~~~~~~~
+
+- The RTL frozen at commit 1010fa8 (one later change, at 821faeb, corrects
+  a simulation assertion and synthesizes to the same netlist), with the
+  testbench, its twelve runs, coverage, mutants and the link protocol
+  models.
+- The constraints of both modes, ``constraints/func.sdc`` and
+  ``constraints/shift.sdc``, and the flow's own ``constraints/flow.sdc``.
+- The flow to GDS (``make signoff``) and the hand-off views (``make views``:
+  GDS, LEF, Liberty at SS, TT and FF, netlists with and without
+  physical-only cells, SPEF at each corner, the SDC as read, and the pin
+  order), described in the integration notes.
+
+Figures of run r13
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r13
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4, on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - -20.9 ps, 28 of 19,332 endpoints
+   * - Hold, func and shift
+     - slack at least 0
+     - -5.5 ps at FF (2 endpoints), -2.1 ps at SS (1), TT passes
+   * - Output budgets
+     - slack at least 0
+     - pass
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - 54.2 ps at SS and 48.1 ps at TT, 3 of 1,106 registers
+   * - Clock slew at TT
+     - at most 60 ps
+     - 46.6 ps
+   * - Data slew
+     - at most 320 ps
+     - 3 pins at SS (worst 338.1 ps), TT and FF pass
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 0.96%
+   * - Routing rules, DRC (sampled windows), LVS
+     - clean
+     - pass
+   * - Die area
+     - at most 69,711 um2
+     - 69,710 um2
+   * - Power, from the workload's activity
+     - none
+     - 152.9 mW, of which 109.9 mW in the memories (an estimate, from their typical-only views and the limits' macro figures)
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each item stands in ``signoff/pending`` with its figure and is described in
+the README and the run record of runs r12 to r15.
+
+- Setup on 28 endpoints, worst -20.9 ps. A second ECO round on the same
+  database reached -9.2 ps at sign-off (run r15), but it is not part of the
+  release flow.
+- Hold on three endpoints, worst -5.5 ps at FF.
+- Data slew on three pins at SS, at the inputs of ECO hold buffers.
+- Port-register skew on three registers behind one clock gate.
+- The memories' clocks are set by their setup paths, so review finding F1's
+  15 ps tolerance against a fixed offset is not met and is no longer the
+  measure.

@@ -20,8 +20,10 @@ the middle and the central channel that carries both buses.
 The design is **not signed off**. Release 1.0 (see
 `doc/release_notes.rst`) is run r13: a clean checkout of commit c0eca68
 through one `make signoff` and `make views`. Its whole `signoff run` ended in
-SIGNOFF FAIL with 24 checks passing; what failed is listed in
-`signoff/pending` and below. The RTL is frozen at commit 1010fa8 with the
+SIGNOFF FAIL with 24 checks passing. With r13's figures recorded in
+`runs/signoff.csv` and `signoff/pending` renewed, `signoff run --record` on
+the same layout ended SIGNOFF OPEN: every item that fails is listed there
+and below. `signoff run --release` on the same layout, with the renewed files, ended SIGNOFF FAIL with 25 checks passing, because the release bars allow no open item: slack, clocks and electrical failed. The RTL is frozen at commit 1010fa8 with the
 outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
 corrects a simulation assertion and synthesizes to the same netlist). The
 figures in the table come from run r13 unless a column says otherwise.
@@ -65,11 +67,11 @@ memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and took 974 s through `.ci/run` in a clean clone with an empty HOME at commit e755749. |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed in 1,395 s through `.ci/run` in a clean clone with an empty HOME at commit f4738df, beside a whole sign-off run (974 s alone at e755749). |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, fill and final views, and the GDS. |
-| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. It took about two and a half hours for run r07 on 8 cores. |
+| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. From a clean checkout it took 2 hours 18 minutes for run r13 (4 threads, 8 for detailed routing), and `make views` 19 more. |
 | `make own-checks` | Scan shift through every chain of the final netlist, the four-state reset simulation, the SLVT share, the outline, the withdrawn macro and the clock-path slew constraint. |
 | `make test-checks`, `make test-own-checks` | Show that the project's own checks fail on bad inputs. |
 | `make model` | The Murphi protocol models (needs `rumur`, outside CI). |
@@ -120,10 +122,9 @@ Closed:
 - `make views` builds the hand-off views from the final database, and
   `doc/integration.rst` describes them. Release 1.0's views were built by
   run r13 from a clean checkout.
-- CI passed all eight parts in 974 s through `.ci/run` in a clean clone with
-  an empty HOME at commit e755749, against about 38 minutes before. The
-  commits since then change the flow after placement and the documents,
-  which CI does not run.
+- CI passed all eight parts through `.ci/run` in a clean clone with an
+  empty HOME at commit f4738df, in 1,395 s beside a whole sign-off run (974
+  s on a quiet machine at e755749).
 
 Open, each in `signoff/pending` with its figure (run r13):
 
