@@ -285,3 +285,14 @@ two stages on a saved database rather than as one stage of the flow.
 Memory ran out once in these runs: the kernel killed run r14's ECO, which
 held 15.9 GB, while two whole sign-off runs ran beside it on the machine's
 47 GB. An ECO should run beside one sign-off run at most.
+
+Run r16: a third ECO round
+--------------------------
+
+Run r16 took r15's ECO database through the same ECO stage once more, in
+the working tree. It delayed 138 hold endpoints and changed 375 nets, and
+its own extraction read -8.4 / -29.5 ps of setup, hold +6.9 ps at SS and
+-0.4 ps at FF, and 5 slew pins on ``net26334`` (worst 325.0 ps), with no
+routing violation. No sign-off run was made on it. Each further round gains
+less (setup TNS -147.6, -63.8 and -29.5 ps over rounds one to three), and
+the slew net from round two stays.

@@ -210,6 +210,17 @@ of routing.
      - 35,834
      - 54,134
      - not counted
+   * - r16
+     - 8a4f8b5's ECO on r15's ECO database, a third round
+     - ECO (flow's extraction only)
+     - -8.4
+     - -30
+     - -0.4 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - 54,134
+     - not counted
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -243,4 +254,4 @@ Records
   sign-off run, and run r11, the same ECO with its patch shapes kept.
 - ``r12_skew.rst``: sign-off's port references in the flow, skewed memories
   and registers, a second setup repair at global route; run r13, a clean
-  checkout taken to sign-off; run r15, a second ECO round.
+  checkout taken to sign-off; run r15, a second ECO round; run r16, a third.
