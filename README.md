@@ -55,7 +55,8 @@ Run r13 used commit c0eca68 from a clean checkout, with an empty `build/`.
 Run r15 took r13's ECO database through the ECO stage once more, as a
 second round, in the working tree: the flow's own extraction then read
 -9.2 ps of setup and -1.3 ps of hold at FF, with 21 slew pins on one net
-(see `runs/r12_skew.rst` for its sign-off run). Run r14, a clean checkout
+(see `runs/r12_skew.rst` for its sign-off run), and a third round (run
+r16) read -8.4 ps and -0.4 ps, with no sign-off run. Run r14, a clean checkout
 of commit 8a4f8b5 with another end of the global route stage, extracted at
 -105.8 ps before its ECO and was then killed for memory. Commit 1f43928
 returned to c0eca68's flow, so the flow in the repository is the one that
