@@ -145,6 +145,48 @@ proc gated_registers {gate} {
   }
 }
 
+# Pull in the gates whose registers are late. A gate's clock pin moves from
+# its tree buffer's output to that buffer's input, one level up the tree,
+# and a buffer left without a load goes. In run r13 the 256 registers
+# behind u_reorder.u_stage_gate arrived 36.9 ps after the ungated ones at
+# this stage, and its port registers 54.2 ps after the mean of all registers
+# on the final layout, where sign-off allows 45.5 ps (5% of the period).
+proc pull_in_gate {gate} {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  set upper [[$buffer findITerm A] getNet]
+  if {$upper eq "NULL"} { return 0 }
+  $iterm disconnect
+  $iterm connect $upper
+  set loads 0
+  foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+  if {!$loads} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+set start [clock seconds]
+set pulled 0
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  foreach gate $gates {
+    set offset [expr {$target - [mean_arrival [gated_registers $gate]]}]
+    if {$offset > -2 * $::env(FLOW_GATE_BALANCE)} continue
+    incr moved [pull_in_gate $gate]
+  }
+  if {!$moved} break
+  incr pulled $moved
+  estimate_parasitics -placement
+}
+puts "cts: $pulled clock gates pulled in one level, [elapsed $start] s"
+
+# Delay the gates whose registers are early.
 set start [clock seconds]
 set delays 0
 for {set round 0} {$round < 4} {incr round} {

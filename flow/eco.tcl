@@ -65,6 +65,78 @@ proc delay_endpoint {pin count name} {
   }
 }
 
+# Split the nets whose loads read a slew over the limit, less the margin, on
+# the extracted wires, at either corner. repair_design judges a net on its
+# own estimate of the wires and left such nets alone: in run r16 net26334,
+# a BUFx16f's 67 loads spread over 50 by 28 um, read 325 ps at its far loads
+# through two rounds. The loads at least three quarters as far from the
+# driver as the nearest slow one go behind a buffer at their centre (halfway
+# to a lone load), where their setup slack pays for the buffer.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc split_slow_nets {name} {
+  set block [ord::get_db_block]
+  set bound [expr {$::env(FLOW_MAX_SLEW) * (1.0 - $::env(FLOW_SLEW_MARGIN) / 100.0)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $bound} { dict set nets [$net getName] $net; break }
+    }
+  }
+  set split 0
+  set skipped {}
+  dict for {net_name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { lappend skipped "$net_name (no cell driver)"; continue }
+    lassign [inst_centre [$driver getInst]] dx dy
+    set loads {}
+    set nearest Inf
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $pin $x $y $distance]
+      if {[get_property $pin slew_max] > $bound} { set nearest [expr {min($nearest, $distance)}] }
+    }
+    set group [lmap load $loads { if {[lindex $load 3] < 0.75 * $nearest} continue; set load }]
+    set slack Inf
+    foreach load $group {
+      set pin_slack [get_property [lindex $load 0] slack_max]
+      if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
+    }
+    if {$slack < $::env(FLOW_ECO_SETUP_MARGIN) + $::env(FLOW_ECO_DELAY_SLOW)} {
+      lappend skipped [format "%s (setup slack %.1f ps)" $net_name $slack]
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $group {
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    if {[llength $group] == 1} {
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    set um [[ord::get_db_tech] getDbUnitsPerMicron]
+    incr split
+    insert_buffer -buffer_cell $::env(FLOW_SLEW_BUFFER) -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name ${name}_$split -net_name ${name}_${split}_net
+    puts [format "eco: %s split, %d of %d loads behind %s_%d" $net_name [llength $group] [llength $loads] $name $split]
+  }
+  foreach item $skipped { puts "eco: slow net left: $item" }
+  return $split
+}
+
 # Extracted wires as routed. The constraints are read on them, so that the
 # port budgets refer to the registers that sign-off picks, and the wires are
 # read again for the loads that the constraints set.
@@ -89,9 +161,11 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   # until the next extraction.
   puts "eco: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4]"
 
-  # slew and capacitance, then setup
+  # slew and capacitance, the nets still slow on their extracted wires, then
+  # setup to a margin that the new routes can take back
   repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
-  repair_timing -setup -repair_tns 100 -max_passes 5
+  puts "eco: round $round, [split_slow_nets eco${round}_slew] slow nets split"
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_TARGET) -repair_tns 100 -max_passes 5
 
   # hold, one buffer at each endpoint pin that has the setup slack for it
   set delayed 0

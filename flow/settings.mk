@@ -80,6 +80,10 @@ export FLOW_SKEW_MARGIN := 30
 # limits held back for the wires that detailed routing changes
 export FLOW_SLEW_MARGIN := 10
 export FLOW_CAP_MARGIN := 10
+# the libraries' max_transition at the slow corner, ps, and the buffer that
+# the ECO puts ahead of the far loads of a net still over it less the margin
+export FLOW_MAX_SLEW := 320
+export FLOW_SLEW_BUFFER := BUFx6f_ASAP7_75t_R
 
 # memory clock branches: root tap, bank drivers and a driver at each memory,
 # repeaters every 60 um, arrival within 8 ps of each memory's registers on
@@ -94,7 +98,12 @@ export FLOW_MEMORY_SKEW_TARGET := 50
 
 # routed ECO: hold margin and the setup slack that an endpoint keeps after
 # its delay buffers, each worth about 12 ps at FF and 25 ps at SS
-export FLOW_ECO_ROUNDS := 1
+# Three rounds: a second and a third on run r13's database took setup from
+# -20.9 to -9.2 and -8.4 ps and hold at FF from -5.5 to -1.3 and -0.4 ps
+# (runs r15 and r16). Setup is repaired to a target above zero: in run r13
+# the round repaired to +0.1 ps and read -20.9 ps once routed again.
+export FLOW_ECO_ROUNDS := 3
+export FLOW_ECO_SETUP_TARGET := 10
 export FLOW_ECO_HOLD_MARGIN := 10
 export FLOW_ECO_SETUP_MARGIN := 20
 export FLOW_ECO_DELAY_FAST := 12
