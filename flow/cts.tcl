@@ -319,10 +319,10 @@ set start [clock seconds]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
 puts "cts: hold repair [elapsed $start] s"
 
-# Connect the supplies of the new buffers, then legalize.
+# Connect the supplies of the new buffers, then legalize, without mirroring
+# as at placement.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -30,10 +30,12 @@ set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_passes 5
 puts "place: timing repair [expr {[clock seconds] - $start}] s"
 
-# Connect the supplies of the buffers that repair added, then legalize.
+# Connect the supplies of the buffers that repair added, then legalize. No
+# optimize_mirroring: it flipped 24,683 cells in run r13 and 24,682 in run
+# r14 from the same netlist and scripts, and from that one cell on their
+# clock trees differ. It gained 0.8% of wire length.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
