@@ -171,44 +171,62 @@ proc pull_in_gate {gate} {
   return 1
 }
 
+proc gate_offset {gate target} {
+  expr {$target - [mean_arrival [gated_registers $gate]]}
+}
+
+# Each round pulls in the gates whose registers are more than twice the bound
+# late and gives one delay buffer to those more than the bound early. A
+# buffer that leaves its gate further from the ungated registers than before
+# is taken out again, and a gate moves in one direction only. The delay
+# buffers were counted at 35 ps each before, and at the tree stage of the
+# first run of commit 0964183 the 256 registers behind
+# u_rx_syndrome.u_in_gate ended 52.3 ps late behind two of them.
 set start [clock seconds]
 set pulled 0
-for {set round 0} {$round < 2} {incr round} {
-  set moved 0
-  foreach gate $gates {
-    set offset [expr {$target - [mean_arrival [gated_registers $gate]]}]
-    if {$offset > -2 * $::env(FLOW_GATE_BALANCE)} continue
-    incr moved [pull_in_gate $gate]
-  }
-  if {!$moved} break
-  incr pulled $moved
-  estimate_parasitics -placement
-}
-puts "cts: $pulled clock gates pulled in one level, [elapsed $start] s"
-
-# Delay the gates whose registers are early.
-set start [clock seconds]
 set delays 0
-for {set round 0} {$round < 4} {incr round} {
+set undone 0
+set direction {}
+for {set round 0} {$round < 6} {incr round} {
   set moved 0
+  set trials {}
   foreach gate $gates {
-    set offset [expr {$target - [mean_arrival [gated_registers $gate]]}]
-    if {$offset < $::env(FLOW_GATE_BALANCE)} continue
-    for {set count [expr {max(1, int($offset / 35.0))}]} {$count > 0} {incr count -1} {
+    set name [$gate getName]
+    set offset [gate_offset $gate $target]
+    if {$offset < -2 * $::env(FLOW_GATE_BALANCE) && [dict get [dict merge [list $name pull] $direction] $name] eq "pull"} {
+      if {[pull_in_gate $gate]} {
+        dict set direction $name pull
+        incr pulled
+        incr moved
+      }
+    } elseif {$offset > $::env(FLOW_GATE_BALANCE) && [dict get [dict merge [list $name delay] $direction] $name] eq "delay"} {
       delay_clock_pin [$gate findITerm CLK] clock_delay_[incr delays]
+      dict set direction $name delay
+      dict set trials $name $offset
+      incr moved
     }
-    incr moved
   }
   if {!$moved} break
   estimate_parasitics -placement
+  set taken 0
+  dict for {name before} $trials {
+    set gate [$block findInst $name]
+    if {abs([gate_offset $gate $target]) > abs($before)} {
+      pull_in_gate $gate
+      dict set direction $name settled
+      incr undone
+      incr taken
+    }
+  }
+  if {$taken} { estimate_parasitics -placement }
 }
+puts "cts: $pulled clock gates pulled in one level, [expr {$delays - $undone}] delay buffers ahead of clock gates ($undone taken out again), [elapsed $start] s"
 set gate_report {}
 foreach gate $gates {
   set registers [gated_registers $gate]
   lappend gate_report [format "    %-44s %4d registers %+6.1f ps" [$gate getName] [llength $registers] \
     [expr {[mean_arrival $registers] - $target}]]
 }
-puts "cts: $delays delay buffers ahead of clock gates, [elapsed $start] s"
 
 # Give each memory bank a clock branch of its own. Hung on the nearest leaf
 # of the register tree, the reorder memories stood up to 217 um from their
