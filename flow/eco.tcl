@@ -162,10 +162,15 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   puts "eco: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4]"
 
   # slew and capacitance, the nets still slow on their extracted wires, then
-  # setup to a margin that the new routes can take back
+  # setup to a margin that the new routes can take back. Setup repair only
+  # sizes cells and swaps their threshold and pins: a net that it makes
+  # carries no wire until the next extraction (EST-0027), and in run r17 a
+  # clone that the round judged so took 92 ps once routed, on the worst
+  # path at -58.0 ps.
   repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
   puts "eco: round $round, [split_slow_nets eco${round}_slew] slow nets split"
-  repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_TARGET) -repair_tns 100 -max_passes 5
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_TARGET) -repair_tns 100 -max_passes 5 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # hold, one buffer at each endpoint pin that has the setup slack for it
   set delayed 0
