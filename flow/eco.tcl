@@ -43,8 +43,8 @@ proc report_eco {name} {
 }
 
 # Endpoints short of the hold margin at either corner, with their setup
-# slack, ps. The path ends are read before any other query, which would
-# free them.
+# slack and their slew, ps, all read before any buffer goes in. The path
+# ends are read before any other query, which would free them.
 proc hold_endpoints {margin} {
   set ends {}
   foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
@@ -53,15 +53,39 @@ proc hold_endpoints {margin} {
     if {[$pin is_top_level_port]} continue
     lappend ends [list $pin [expr {[$end slack] * 1e12}]]
   }
-  lmap end $ends { list {*}$end [get_property [lindex $end 0] slack_max] }
+  lmap end $ends {
+    set pin [lindex $end 0]
+    list {*}$end [get_property $pin slack_max] [get_property $pin slew_max]
+  }
 }
 
 # Delay one endpoint by buffers at its own pin. Nothing else on the net is
 # slowed, so no setup path that shares the driver pays for the hold fix.
-proc delay_endpoint {pin count name} {
+# An endpoint whose pin reads a slew over the limit less the margin, or
+# that lies further from its driver than ::eco_long_wire, gets its first
+# buffer halfway along the wire, which then also repeats the wire: in run
+# r18 the hold buffers put at two east input registers, 133 um from their
+# port buffers, read 330 and 334 ps at their inputs on the next extraction.
+set ::eco_long_wire 80
+proc delay_endpoint {pin count name slew} {
+  set location {}
+  set bound [expr {$::env(FLOW_MAX_SLEW) * (1.0 - $::env(FLOW_SLEW_MARGIN) / 100.0)}]
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [inst_centre [$iterm getInst]] x y
+    lassign [inst_centre [$driver getInst]] dx dy
+    set um [[ord::get_db_tech] getDbUnitsPerMicron]
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / $um}]
+    if {$slew > $bound || $distance > $::eco_long_wire} {
+      set location [list -location [list [expr {($x + $dx) / 2.0 / $um}] [expr {($y + $dy) / 2.0 / $um}]]]
+      incr ::slow_endpoints
+    }
+  }
   for {set index 1} {$index <= $count} {incr index} {
     insert_buffer -buffer_cell $::env(FLOW_DELAY_BUFFER) -load_pins $pin \
-      -buffer_name ${name}_$index -net_name ${name}_${index}_net
+      -buffer_name ${name}_$index -net_name ${name}_${index}_net {*}$location
+    set location {}
   }
 }
 
@@ -71,7 +95,9 @@ proc delay_endpoint {pin count name} {
 # a BUFx16f's 67 loads spread over 50 by 28 um, read 325 ps at its far loads
 # through two rounds. The loads at least three quarters as far from the
 # driver as the nearest slow one go behind a buffer at their centre (halfway
-# to a lone load), where their setup slack pays for the buffer.
+# to a lone load), where they keep the ECO's setup margin. The buffer is not
+# charged to them: the far loads of net26334 saw 101 ps of wire delay, which
+# it takes off.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -111,7 +137,7 @@ proc split_slow_nets {name} {
       set pin_slack [get_property [lindex $load 0] slack_max]
       if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
     }
-    if {$slack < $::env(FLOW_ECO_SETUP_MARGIN) + $::env(FLOW_ECO_DELAY_SLOW)} {
+    if {$slack < $::env(FLOW_ECO_SETUP_MARGIN)} {
       lappend skipped [format "%s (setup slack %.1f ps)" $net_name $slack]
       continue
     }
@@ -174,17 +200,18 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
 
   # hold, one buffer at each endpoint pin that has the setup slack for it
   set delayed 0
+  set ::slow_endpoints 0
   set skipped 0
   foreach endpoint [hold_endpoints $::env(FLOW_ECO_HOLD_MARGIN)] {
-    lassign $endpoint pin hold setup
+    lassign $endpoint pin hold setup slew
     set count [expr {int(ceil(($::env(FLOW_ECO_HOLD_MARGIN) - $hold) / $::env(FLOW_ECO_DELAY_FAST)))}]
     if {$setup < $::env(FLOW_ECO_SETUP_MARGIN) + $count * $::env(FLOW_ECO_DELAY_SLOW)} {
       incr skipped
       continue
     }
-    delay_endpoint $pin $count eco${round}_hold_[incr delayed]
+    delay_endpoint $pin $count eco${round}_hold_[incr delayed] $slew
   }
-  puts "eco: round $round, $delayed endpoint delays, $skipped endpoints without setup slack for one"
+  puts "eco: round $round, $delayed endpoint delays ($::slow_endpoints of them halfway along a slow or long wire), $skipped endpoints without setup slack for one"
 
   # Legalize only the new and resized cells.
   set locked {}
