@@ -9,8 +9,9 @@ are named by their ``+test=`` argument, and protocol model checks by their
 names in the protocol model guide. R12 to R16 come from the second reading,
 in which nothing was run. R17 and R18 were found by the link protocol model
 after the initialization exchange was added, and reviewed the same way. F1
-to F5 come from reading the reports of runs r07 and r08 during closure, and
-F6 from comparing the flow's timing with sign-off's on run r11.
+to F5 come from reading the reports of runs r07 and r08 during closure, F6
+from comparing the flow's timing with sign-off's on run r11, and F7 to F10
+from reading release 1.0 (run r13) and the runs after it.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,23 @@ F6 from comparing the flow's timing with sign-off's on run r11.
      - The flow read its constraints before any parasitics, with the slow and fast corners together, so ``at_mean_arrival`` chose one reference register on wire-less latencies for both corners. Sign-off chooses, at each corner, the register nearest the mean on the extracted wires. On run r11's final layout the flow's register ran 12.2 ps later than sign-off's at FF: the flow read +0.6 ps of hold at ``e_rx_data[187]`` where sign-off read -11.5 ps, and +9.6 ps at the output ``e_tx_data[48]`` where sign-off read -2.2 ps.
      - ``constraints/flow.sdc`` moves each port budget by the difference between the flow's reference register and sign-off's at each loaded corner, toward the harder check, and the global route, ECO and final stages read it after their parasitics.
      - Run r11's final layout read again (-11.7, -5.7 and -2.2 ps against sign-off's -11.5, -5.7 and -2.2 ps) and run r13, whose flow figures for setup, hold and slew equal sign-off's.
+   * - F7
+     - serious
+     - The tree stage only delayed clock gates whose registers were early, by one BUFx2 for each 35 ps. A gate that the tree builder clocked late stayed late, and a delay buffer could overshoot: in run r13 three port registers behind ``u_reorder.u_stage_gate`` read 54.2 ps after the mean at SS, against sign-off's 45.5 ps; on the first tree of commit 0964183 two buffers left the 256 registers behind ``u_rx_syndrome.u_in_gate`` 52.3 ps late.
+     - A gate whose registers are more than 20 ps late moves its clock pin one level up the tree. Gates move one buffer or one level a round, in one direction only, and a delay buffer that leaves its gate further from the ungated registers is taken out again.
+     - The tree stage's gate report in run r19 and the trials in ``runs/r17_balance_eco.rst``; sign-off's port-register skew on run r19.
+   * - F8
+     - serious
+     - ``repair_design`` judges a net on its own estimate of the wires. Nets whose far loads read over 320 ps on the extracted wires were left as they were: ``net26334``, a BUFx16f's 67 loads over 50 by 28 um, through two ECO rounds (runs r15 and r16), and hold buffers put at the end of long wires (runs r13 and r18).
+     - The ECO splits every net with a load over 288 ps on the extracted wires at a buffer at the centre of its far loads, and a hold buffer for an endpoint more than 80 um from its driver or over 288 ps starts halfway along the wire.
+     - Runs r17 to r19 (the split); the halfway hold buffers are not yet in a full run.
+   * - F9
+     - minor
+     - Placement did not repeat: runs r13 and r14 placed one netlist with the same scripts and differed in one cell's orientation, from ``optimize_mirroring``, and every later stage differed from there.
+     - No mirroring at placement and clock tree (0.8% of wire length).
+     - Two clean checkouts of commit 0964183 placed side by side wrote byte-identical databases, and two tree stages of commit 0b32425 on that placement did too (``runs/r17_balance_eco.rst``).
+   * - F10
+     - serious
+     - The routed ECO's setup repair buffered and cloned with no wire on the nets that it made (EST-0027). With a +10 ps target on run r13's routed database (run r17) the first round read -58.0 ps once routed, through a clone that took 92 ps.
+     - The ECO's setup repair only swaps thresholds, sizes cells and swaps pins.
+     - Run r18: the same database's first round read -10.6 ps against r13's -20.9 ps.

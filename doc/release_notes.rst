@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``forth_fec`` was built by run r19: a clean checkout of
+commit 0b32425 in a new folder with an empty ``build/``, through one
+``make signoff`` and then ``make views``. Commit d5d0d26, which changes
+``flow/eco.tcl`` alone, was pulled into the checkout while its global route
+stage ran, so the ECO and every later stage ran with d5d0d26's scripts; the
+stages before them read the same files in both commits. Commit 51510ad,
+which changes the ECO again, came later and is not in the release.
+
+**The block is not signed off.** The ``signoff run`` of ``make signoff``
+ended in SIGNOFF FAIL for ``forth_fec`` with 25 checks passing: setup
+missed by 36.9 ps on 2 of 19,332 endpoints, and the other failing items
+were release 1.0's pending rows for hold, port-register skew and data slew,
+under which nothing failed any more. With those rows removed and r19's
+figures recorded in ``runs/signoff.csv``, ``signoff run --record`` on the
+same layout ended SIGNOFF OPEN with 26 checks passing and only slack open.
+The own checks passed 6 of 6, and ``make views`` wrote every view in 19
+minutes.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock gates are balanced in both directions at the tree stage: a late
+  gate is pulled in one level, and a delay buffer that overshoots is taken
+  out again (review finding F7).
+- No cell mirroring at placement and clock tree, so that placement repeats
+  (F9).
+- The routed ECO runs three rounds, splits nets that are slow on their
+  extracted wires (F8), and repairs setup to +10 ps by sizing, threshold
+  and pin swaps only (F10).
+
+Figures of run r19
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r19
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4; the bench passes on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - -36.9 ps, 2 of 19,332 endpoints
+   * - Hold, func and shift
+     - slack at least 0
+     - pass (+4.2 ps at SS, +11.0 ps at TT, +6.3 ps at FF)
+   * - Output budgets
+     - slack at least 0
+     - pass
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - 41.1 ps at SS
+   * - Clock slew at TT
+     - at most 60 ps
+     - 46.4 ps
+   * - Data slew
+     - at most 320 ps
+     - pass
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.04%
+   * - Routing rules, DRC (sampled windows), LVS
+     - clean
+     - pass
+   * - Die area
+     - at most 69,711 um2
+     - 69,710 um2
+   * - Power, from the workload's activity
+     - none
+     - 153.2 mW, of which 109.9 mW in the memories (an estimate, from their typical-only views and the limits' macro figures)
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Setup on 2 endpoints, worst -36.9 ps at ``e_tx_data[237]``, on a path
+  of long wires behind an OAI21x1 that has no larger size. It stands in
+  ``signoff/pending`` and is described in the README and in the record of
+  runs r17 to r19.
+- The memories' clocks are set by their setup paths, so review finding F1's
+  15 ps tolerance against a fixed offset is not met and is no longer the
+  measure.
+
 Release 1.0
 -----------
 

@@ -221,6 +221,39 @@ of routing.
      - not read
      - 54,134
      - not counted
+   * - r17
+     - 876181e's ECO on r13's routed database
+     - ECO round 1 (flow's extraction), stopped in round 2
+     - -58.0
+     - -1,167
+     - -6.3 (SS)
+     - 0
+     - 0 (router)
+     - not read
+     - 54,134
+     - not counted
+   * - r18
+     - d5d0d26's ECO on r13's routed database
+     - ECO round 2 (flow's extraction), stopped in round 3 for memory
+     - -3.6
+     - -6
+     - +2.1 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - 54,134
+     - not counted
+   * - r19
+     - clean checkout of 0b32425, d5d0d26 pulled in before the ECO (release 1.1)
+     - GDS, whole sign-off run
+     - -36.9
+     - -40
+     - +4.2 (SS)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,868
+     - 54,134
+     - 72,171 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -255,3 +288,7 @@ Records
 - ``r12_skew.rst``: sign-off's port references in the flow, skewed memories
   and registers, a second setup repair at global route; run r13, a clean
   checkout taken to sign-off; run r15, a second ECO round; run r16, a third.
+- ``r17_balance_eco.rst``: clock gates balanced both ways, repeatable
+  placement, nets split on their extracted wires and setup repair by sizing
+  in the ECO; runs r17 and r18, ECOs on r13's routed database; run r19, a
+  clean checkout taken to sign-off and views (release 1.1).
