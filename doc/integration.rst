@@ -5,10 +5,13 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r13, which
-is release 1.0, unless the text names another run. Release 1.0 is not signed
-off, with a worst setup slack of -20.9 ps and a worst hold slack of -5.5 ps
-at sign-off.
+measured figure on this page comes from the final layout of run r19, which
+is release 1.1, unless the text names another run. Release 1.1 is not signed
+off, with a worst setup slack of -36.9 ps at sign-off on 2 of 19,332
+endpoints (``u_replay.rd_bank`` into ``e_tx_data[237]``). Hold passes at
+every corner, with a worst slack of +4.2 ps at SS, +11.0 ps at TT and +6.3 ps
+at FF. The ``core_clk`` port registers clock within 41.1 ps of their mean
+arrival, against the 45.45 ps that sign-off allows.
 
 Building the views
 ------------------
@@ -184,47 +187,47 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 424.5 (353.4 to 506.3)
-     - 479.7 (406.7 to 559.5)
+     - 426.9 (358.1 to 543.6)
+     - 488.3 (417.3 to 608.6)
    * -
      -
      -
      - TT
-     - 313.7 (261.7 to 384.4)
-     - 343.2 (291.3 to 414.0)
+     - 312.1 (258.5 to 390.9)
+     - 344.9 (290.5 to 425.3)
    * -
      -
      -
      - FF
-     - 248.9 (208.4 to 311.9)
-     - 266.9 (227.1 to 330.6)
+     - 245.5 (200.6 to 302.7)
+     - 265.1 (220.4 to 322.2)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 114.4 (107.0 to 126.9)
-     - 157.9 (150.8 to 169.9)
+     - 113.9 (106.5 to 126.1)
+     - 154.4 (147.3 to 166.1)
    * -
      -
      -
      - TT
-     - 81.9 (76.0 to 91.0)
-     - 108.8 (103.2 to 117.4)
+     - 81.4 (75.6 to 90.2)
+     - 106.6 (101.0 to 115.1)
    * -
      -
      -
      - FF
-     - 63.7 (58.9 to 70.8)
-     - 81.3 (76.7 to 88.0)
+     - 63.3 (58.4 to 70.2)
+     - 79.9 (75.2 to 86.5)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-539.1 ps (387.5 to 721.1), against 479.7 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 63.7 to 225.2 ps after its own
-registers, and the replay and receive delay memories (``u_replay``,
-``u_rx_delay``) clock 5.7 to 108.2 ps before theirs. The block's own timing
-covers these offsets. The two clocks are asynchronous, and every crossing
-inside the block is synchronized.
+563.8 ps (419.8 to 673.0), against 488.3 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 124.4 to 201.6 ps after its own
+registers. The replay and receive delay memories (``u_replay``,
+``u_rx_delay``) stay closer to theirs, from 89.3 ps before to 19.2 ps after.
+The block's own timing covers these offsets. The two clocks are
+asynchronous, and every crossing inside the block is synchronized.
 
 Resets
 ------
@@ -337,110 +340,110 @@ difference, model minus block, at any one port of the group at each corner.
      - FF
    * - ``w_`` inputs
      - setup
-     - 35.8
-     - 26.4
-     - -39.9
-     - -27.6
-     - -21.0
+     - 7.3
+     - -5.5
+     - -32.1
+     - -21.8
+     - -19.7
    * -
      - hold
-     - 371.3
-     - 427.4
-     - -85.8
-     - -49.6
-     - -32.7
+     - 370.7
+     - 431.6
+     - -96.2
+     - -56.3
+     - -36.4
    * - ``w_`` outputs
      - latest
-     - 839.1
-     - 929.1
-     - -90.0
-     - -52.9
-     - -35.4
+     - 875.9
+     - 974.7
+     - -98.8
+     - -59.9
+     - -39.6
    * -
      - earliest
-     - 594.4
-     - 577.4
-     - 33.9
-     - 36.9
-     - 32.9
+     - 591.2
+     - 578.5
+     - 31.9
+     - 36.1
+     - 33.7
    * - ``e_`` inputs
      - setup
-     - -127.2
-     - -117.8
-     - -45.6
-     - -28.9
-     - -20.8
+     - -130.4
+     - -139.6
+     - -32.1
+     - -22.6
+     - -16.5
    * -
      - hold
-     - 382.3
-     - 426.6
-     - -87.7
-     - -54.3
-     - -38.1
+     - 371.1
+     - 439.9
+     - -94.2
+     - -56.7
+     - -38.6
    * - ``e_`` outputs
      - latest
-     - 869.7
-     - 928.9
-     - -71.3
-     - -39.4
-     - -26.4
+     - 866.3
+     - 938.5
+     - -79.4
+     - -44.2
+     - -27.1
    * -
      - earliest
-     - 682.2
-     - 646.3
-     - 57.5
-     - 43.9
-     - 34.5
+     - 696.8
+     - 660.9
+     - 48.6
+     - 38.7
+     - 32.2
    * - ``r_`` inputs
      - setup
-     - 893.4
-     - 914.5
-     - -21.1
-     - -15.9
-     - -13.1
+     - 900.4
+     - 925.5
+     - -25.1
+     - -17.9
+     - -14.2
    * -
      - hold
-     - 53.2
-     - 105.1
-     - -53.5
-     - -33.4
-     - -22.2
+     - 52.7
+     - 101.5
+     - -50.4
+     - -31.8
+     - -21.2
    * - ``r_`` outputs
      - latest
-     - 347.6
-     - 391.8
-     - -44.2
-     - -28.0
-     - -18.7
+     - 343.9
+     - 384.7
+     - -40.8
+     - -26.2
+     - -17.6
    * -
      - earliest
-     - 292.2
-     - 286.6
-     - 9.2
-     - 7.4
-     - 6.7
+     - 285.9
+     - 277.7
+     - 12.5
+     - 9.5
+     - 8.0
    * - ``scan_out``
      - latest
-     - 792.3
-     - 870.2
-     - -79.8
-     - -48.6
-     - -34.4
+     - 800.8
+     - 888.9
+     - -88.1
+     - -51.7
+     - -34.8
    * -
      - earliest
-     - 485.3
-     - 465.8
-     - 40.5
-     - 35.2
-     - 33.4
+     - 466.8
+     - 445.5
+     - 32.6
+     - 33.7
+     - 32.5
 
 The largest difference in every group lies on the optimistic side, and at
-SS it reaches 90.0 ps (the latest ``w_`` outputs). Most of it comes from the
+SS it reaches 98.8 ps (the latest ``w_`` outputs). Most of it comes from the
 5% derates and from the slow edge that the BUFx4 of the constraints gives at
-``core_clk``, which clocks the registers 55.2 ps later at SS. Both are in
+``core_clk``, which clocks the registers 61.4 ps later at SS. Both are in
 the block's own timing and not in the model. In addition, a hold check at
 your receiving registers sees the model's one output figure, which is up to
-57.5 ps later than the block's earliest. Add these differences as margin on
+48.6 ps later than the block's earliest. Add these differences as margin on
 the model's arcs, or time the block flat with its netlist and parasitics.
 ``make views`` writes the full table to ``reports/model_compare.txt``.
 
@@ -470,17 +473,12 @@ findings as its source, and OpenSTA reads each model.
 Open items
 ----------
 
-- Release 1.0 is not signed off. The worst setup slack is -20.9 ps at SS,
-  where 28 of 19,332 endpoints miss. The worst hold slack is -5.5 ps at FF,
-  on an east input that goes straight into its register (``e_rx_data[95]``).
-- At SS and TT, 3 of the 1,106 ``core_clk`` port registers clock further
-  from the mean register arrival than the 45.45 ps that sign-off allows. The
-  worst (``u_reorder.stage_data[0]``) clocks 54.2 ps after the mean of
-  479.7 ps at SS, and 48.1 ps after it at TT.
-- Sign-off finds 3 pins over the 320 ps slew limit at SS, the worst at
-  338.1 ps on a hold buffer that the ECO added.
+- Release 1.1 is not signed off. The worst setup slack is -36.9 ps at SS,
+  where 2 of 19,332 endpoints miss. The worst path runs from
+  ``u_replay.rd_bank`` into the register that drives ``e_tx_data[237]``.
+  TT and FF pass setup.
 - The model's differences to the block's own timing listed above are not
   folded into the model.
 - With the shift constraints, ``check_setup`` reports 10,593 unconstrained
-  endpoints on the final layout of run r13, the same count as on run r08.
+  endpoints on the final layout of run r19, the same count as on run r08.
   Their cause has not been read.

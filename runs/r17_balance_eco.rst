@@ -290,4 +290,5 @@ gate-level simulation and the goals passed, and the own checks passed 6 of
 ``signoff/pending`` now holds the setup row alone. With it and r19's
 figures recorded in ``runs/signoff.csv``, ``signoff run --record`` on the
 same layout ended ``SIGNOFF OPEN forth_fec (not signed off): 26 passed;
-open: slack``. ``make views`` then wrote every view in 19 minutes.
+open: slack``. ``make views`` then wrote every view in 19 minutes, and the integration
+notes were refreshed from them.
