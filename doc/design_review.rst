@@ -152,7 +152,7 @@ from reading release 1.0 (run r13) and the runs after it.
      - serious
      - ``repair_design`` judges a net on its own estimate of the wires. Nets whose far loads read over 320 ps on the extracted wires were left as they were: ``net26334``, a BUFx16f's 67 loads over 50 by 28 um, through two ECO rounds (runs r15 and r16), and hold buffers put at the end of long wires (runs r13 and r18).
      - The ECO splits every net with a load over 288 ps on the extracted wires at a buffer at the centre of its far loads, and a hold buffer for an endpoint more than 80 um from its driver or over 288 ps starts halfway along the wire.
-     - Runs r17 to r19 (the split); the halfway hold buffers are not yet in a full run.
+     - Runs r17 to r19 (the split) and run r20, a fourth ECO round on r19 with the halfway hold buffers, in the working tree and not from a clean checkout.
    * - F9
      - minor
      - Placement did not repeat: runs r13 and r14 placed one netlist with the same scripts and differed in one cell's orientation, from ``optimize_mirroring``, and every later stage differed from there.

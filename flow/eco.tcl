@@ -95,9 +95,9 @@ proc delay_endpoint {pin count name slew} {
 # a BUFx16f's 67 loads spread over 50 by 28 um, read 325 ps at its far loads
 # through two rounds. The loads at least three quarters as far from the
 # driver as the nearest slow one go behind a buffer at their centre (halfway
-# to a lone load), where they keep the ECO's setup margin. The buffer is not
-# charged to them: the far loads of net26334 saw 101 ps of wire delay, which
-# it takes off.
+# to a lone load), where their setup slack pays for the buffer. Run r20,
+# which did not charge it, split 7 of net14422's 33 loads and the path
+# through the buffer went from over 20 ps to -4.3 ps.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -137,7 +137,7 @@ proc split_slow_nets {name} {
       set pin_slack [get_property [lindex $load 0] slack_max]
       if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
     }
-    if {$slack < $::env(FLOW_ECO_SETUP_MARGIN)} {
+    if {$slack < $::env(FLOW_ECO_SETUP_MARGIN) + $::env(FLOW_ECO_DELAY_SLOW)} {
       lappend skipped [format "%s (setup slack %.1f ps)" $net_name $slack]
       continue
     }

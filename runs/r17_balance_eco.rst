@@ -292,3 +292,48 @@ figures recorded in ``runs/signoff.csv``, ``signoff run --record`` on the
 same layout ended ``SIGNOFF OPEN forth_fec (not signed off): 26 passed;
 open: slack``. ``make views`` then wrote every view in 19 minutes, and the integration
 notes were refreshed from them.
+
+Run r20: a fourth round with 51510ad's ECO
+------------------------------------------
+
+Run r20 took r19's ECO database through the ECO stage of commit 51510ad
+once more, as a fourth round, in the working tree (``FLOW_ECO_ROUNDS=1``,
+6 threads for detailed routing). The round split one net, resized 6 cells
+with 4 pin swaps to +10.0 ps, put 30 endpoint delays (4 of them halfway
+along a long wire) and changed 88 nets. Its own extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The flow's extraction
+     - Setup WNS / TNS (ps)
+     - Hold WNS, SS / FF (ps)
+     - Slew pins
+   * - r19, after its third round
+     - -36.9 / -39.9
+     - +2.2 / +6.3
+     - none
+   * - r20, a fourth round
+     - -4.3 / -4.3
+     - +9.7 / +7.6
+     - none
+
+A whole ``signoff run`` on r20's final layout (after ``make final gds``
+from the round's database, with r19's pending list) ended::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.004329 ns (at least 0), rx_ctrl_field2[0]$_DFFE_PP_/QN to u_window.nak_slot_wrap$_DFF_P_/D; 1 of 19332 endpoints miss
+    SIGNOFF OPEN forth_fec (not signed off): 27 passed; open: slack
+
+Hold passed at +7.6 ps, the port-register spread at 39.1 ps, IR drop at
+1.03%, and clocks, electrical, routing, DRC and LVS passed. Run r20 is a
+working-tree experiment on a release's database, not a release.
+
+The path into ``e_tx_data[237]`` no longer fails. The one endpoint left,
+``u_window.nak_slot_wrap`` at -4.3 ps, runs through the buffer that the
+round's split put ahead of 7 of ``net14422``'s 33 loads: 146.8 ps from its
+driver's output, wire included. 51510ad had dropped the buffer's cost from
+the split's setup check, so a path that kept more than 20 ps before the
+split read -4.3 ps after it. For a small group of far loads the buffer adds
+more than the wire it takes off. The flow charges the buffer again from
+the commit that adds this record, and that change has not been run.

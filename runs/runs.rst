@@ -254,6 +254,17 @@ of routing.
      - 35,868
      - 54,134
      - 72,171 (sign-off's placed_cells)
+   * - r20
+     - 51510ad's ECO on r19's ECO database, a fourth round
+     - GDS, whole sign-off run
+     - -4.3
+     - -4
+     - +7.6 (SS)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - not read
+     - 54,134
+     - not counted
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -291,4 +302,5 @@ Records
 - ``r17_balance_eco.rst``: clock gates balanced both ways, repeatable
   placement, nets split on their extracted wires and setup repair by sizing
   in the ECO; runs r17 and r18, ECOs on r13's routed database; run r19, a
-  clean checkout taken to sign-off and views (release 1.1).
+  clean checkout taken to sign-off and views (release 1.1); run r20, a
+  fourth ECO round on r19 taken to sign-off.

@@ -134,9 +134,15 @@ Open, in `signoff/pending` with its figure (run r19):
   sizes cells, since the nets it makes carry no wire until the next
   extraction (review finding F10).
 
-Not yet in a full run: commit 51510ad starts the hold buffers of far or
-slow endpoints halfway along the wire and splits slow nets without
-charging the buffer (review finding F8).
+After the release, run r20 took r19's ECO database through one more ECO
+round with commit 51510ad's script (hold buffers of far or slow endpoints
+start halfway along the wire, review finding F8), in the working tree. A
+whole `signoff run` on its final layout ended SIGNOFF OPEN with 27 checks
+passing: setup missed by 4.3 ps on one endpoint (`u_window.nak_slot_wrap`),
+through a buffer that the round's split had put ahead of 7 far loads, and
+everything else passed. The split's setup check charges that buffer again
+at HEAD, a change that has not been run. Neither r20 nor HEAD's flow has
+been through a clean checkout.
 
 Other open points:
 
