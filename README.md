@@ -27,11 +27,14 @@ on 2 of 19,332 endpoints, and every other failing item was a pending row
 of release 1.0 under which nothing failed any more (hold, port-register
 skew and data slew now pass). With those rows removed and r19's figures
 recorded, `signoff run --record` on the same layout ended SIGNOFF OPEN
-with 26 checks passing and only slack open. The RTL is frozen at commit 1010fa8 with the outline of
-`flow/outline.txt` (the one later RTL change, at 821faeb, corrects a
-simulation assertion and synthesizes to the same netlist). The figures in
-the table come from run r19 unless a column says otherwise. Commit 51510ad
-changed the ECO after r19 and has not been through a full run (see Status).
+with 26 checks passing and only slack open. The RTL is frozen at commit
+1010fa8 with the outline of `flow/outline.txt` (the one later RTL change,
+at 821faeb, corrects a simulation assertion and synthesizes to the same
+netlist). The figures in the table come from run r19 unless a column says
+otherwise. The ECO changed twice after r19 (commits 51510ad and 2b60a62);
+one more round with 51510ad's script on r19's database read -4.3 ps on one
+endpoint at sign-off (run r20, see Status), and the flow at HEAD has not
+been through a full run.
 
 ## Targets and results
 
