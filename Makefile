@@ -234,7 +234,7 @@ route: grt
 
 # hold repair on the routed database
 eco: route
-	@$(call STAGE,9_eco) --inputs flow/common.tcl flow/eco.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+	@$(call STAGE,9_eco) --inputs flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/memory_clock.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/9_eco.odb -- $(ORFLOW) flow/eco.tcl
 	@cat $(FLOW_OUT)/reports/9_eco_summary.txt
 

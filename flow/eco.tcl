@@ -174,6 +174,7 @@ report_eco 9_eco_routed
 # Each round repairs on extracted wires, routes the changed nets globally,
 # routes every net again in detail on the kept guides and extracts again, so
 # that every judgement uses the wires as routed.
+set ranking {}
 for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   set placed {}
   foreach inst [$block getInsts] {
@@ -251,19 +252,39 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   set_thread_count $::env(FLOW_ROUTE_THREADS)
-  detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/9_eco_drc_round$round.rpt -verbose 1
   set_thread_count $::env(FLOW_THREADS)
   if {![design_is_routed]} { error "eco: unrouted nets remain after round $round" }
 
   # Save before extracting. Extraction drops the router's patch shapes, and
   # run r10, which saved after it, failed sign-off's routing and DRC checks
-  # on the missing patches.
-  save_stage 9_eco
+  # on the missing patches. The antennas are checked on the routes as saved.
+  save_stage 9_eco_round$round
+  check_antennas -report_file $report_dir/9_eco_antenna_round$round.rpt
   extract 9_eco_round$round
   report_eco 9_eco_round$round
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+
+  # Keep the best round. Detailed routing of every net moves long-wire
+  # paths by tens of ps: in run r19 the worst setup path read -9.5 ps after
+  # the second round and -36.9 ps after the third. A round ranks by its
+  # worst slack over setup and hold, then by their total negative slack.
+  set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) * 1e12}]
+  set total [expr {([sta::total_negative_slack_cmd max] + [sta::total_negative_slack_cmd min]) * 1e12}]
+  puts [format "eco: round %d, worst slack %.1f ps, total negative slack %.1f ps" $round $worst $total]
+  if {$round == 1 || $worst > $best_worst || ($worst == $best_worst && $total > $best_total)} {
+    set best $round
+    set best_worst $worst
+    set best_total $total
+  }
+  lappend ranking [format "round %d worst %.1f total %.1f" $round $worst $total]
+  if {$worst >= 0} break
 }
-check_antennas -report_file $report_dir/9_eco_antenna.rpt
+set rounds [expr {min($round, $::env(FLOW_ECO_ROUNDS))}]
+puts "eco: round $best of $rounds kept"
+file copy -force $out_dir/9_eco_round$best.odb $out_dir/9_eco.odb
+file copy -force $report_dir/9_eco_drc_round$best.rpt $report_dir/9_eco_drc.rpt
+file copy -force $report_dir/9_eco_antenna_round$best.rpt $report_dir/9_eco_antenna.rpt
+file copy -force $out_dir/reports/9_eco_round${best}_timing.txt $out_dir/reports/9_eco_timing.txt
 
 # count what is left
 set handle [open $report_dir/9_eco_drc.rpt]
@@ -271,6 +292,8 @@ set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 puts "eco: $violations routing violations left"
 set handle [open $report_dir/9_eco_summary.txt w]
-puts $handle "rounds [expr {min($round, $::env(FLOW_ECO_ROUNDS))}]"
+puts $handle "rounds $rounds"
+foreach line $ranking { puts $handle $line }
+puts $handle "kept round $best"
 puts $handle "routing violations $violations"
 close $handle

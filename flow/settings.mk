@@ -102,7 +102,10 @@ export FLOW_MEMORY_SKEW_TARGET := 50
 # -20.9 to -9.2 and -8.4 ps and hold at FF from -5.5 to -1.3 and -0.4 ps
 # (runs r15 and r16). Setup is repaired to a target above zero: in run r13
 # the round repaired to +0.1 ps and read -20.9 ps once routed again.
-export FLOW_ECO_ROUNDS := 3
+# Four rounds, of which the best is kept: in run r19 the third round read
+# -36.9 ps against the second's -14.4 ps, and a fourth on its database
+# -4.3 ps (run r20).
+export FLOW_ECO_ROUNDS := 4
 export FLOW_ECO_SETUP_TARGET := 10
 export FLOW_ECO_HOLD_MARGIN := 10
 export FLOW_ECO_SETUP_MARGIN := 20
