@@ -352,13 +352,17 @@ Hold is repaired in three places. After the clock tree it is repaired at both
 corners on the placement estimate with a 5 ps margin. After global route it
 is repaired again on the routed estimate, keeping 10 ps of setup, so that
 only what detailed routing changes is left. The ECO on the routed database
-works in rounds: it extracts the wires, repairs slew, capacitance and setup,
-and delays each endpoint still within 10 ps of a hold miss by BUFx2 cells at
-its own pin, only where the endpoint keeps 20 ps of setup after them. It then
-legalizes only the new and resized cells, drops the wires of the nets whose
-cells changed or moved, routes them again on incremental global routes and
-extracts once more. A buffer at the endpoint's pin slows no other load of
-the net, so no setup path that shares the driver pays for the fix.
+works in up to four rounds: it extracts the wires, repairs slew and
+capacitance, splits nets still slow on their extracted wires, repairs setup
+to +10 ps by sizing and threshold and pin swaps, and delays each endpoint
+still within 10 ps of a hold miss by BUFx2 cells at its own pin (halfway
+along the wire where the pin is slow or far from its driver), only where the
+endpoint keeps 20 ps of setup after them. It then legalizes only the new and
+resized cells, routes the changed nets on incremental global routes and
+again in detail beside the kept wires of the other nets, saves the round and
+extracts once more. The round with the best worst slack over setup and hold is kept.
+A buffer at the endpoint's pin slows no other load of the net, so no setup
+path that shares the driver pays for the fix.
 
 RTL freeze
 ----------
