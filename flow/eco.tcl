@@ -98,16 +98,6 @@ proc delay_endpoint {pin count name slew} {
 # to a lone load), where their setup slack pays for the buffer. Run r20,
 # which did not charge it, split 7 of net14422's 33 loads and the path
 # through the buffer went from over 20 ps to -4.3 ps.
-# An instance's master, location and the net on each of its pins, so that a
-# resized, moved or pin-swapped cell counts as changed.
-proc inst_state {inst} {
-  set nets [lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    expr {$net eq "NULL" ? "" : [$net getName]}
-  }]
-  list [[$inst getMaster] getName] [$inst getLocation] $nets
-}
-
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -181,14 +171,14 @@ read_sdc constraints/flow.sdc
 foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_routed.spef }
 report_eco 9_eco_routed
 
-# Each round repairs on extracted wires, routes the changed nets globally
-# and in detail beside the kept wires and extracts again, so that every
-# judgement uses the wires as routed.
+# Each round repairs on extracted wires, routes the changed nets globally,
+# routes every net again in detail on the kept guides and extracts again, so
+# that every judgement uses the wires as routed.
 set ranking {}
 for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   set placed {}
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [inst_state $inst]
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
 
@@ -239,40 +229,25 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   global_connect
   check_placement -verbose
 
-  # Count the nets whose cells changed, moved or had their pins swapped.
-  # A removed cell's nets count too, since their wires still reach its pins.
+  # Count the nets whose cells changed or moved.
   set changed {}
-  set present {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    dict set present $name 1
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst]} continue
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
     }
   }
-  dict for {name state} $placed {
-    if {[dict exists $present $name]} continue
-    foreach net_name [lindex $state 2] {
-      if {$net_name eq ""} continue
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
-    }
-  }
   puts "eco: round $round, [dict size $changed] nets changed"
 
-  # Route the changed nets globally, drop their wires and route them again
-  # in detail beside the kept wires of every other net. Routing every net
-  # again moved long-wire paths by tens of ps a round: in run r19 the worst
-  # setup path read -9.5 ps after the second round and -36.9 ps after the
-  # third. On run r20's database, 40 buffers at register inputs (80 changed
-  # nets) routed so with 174 violations after the first pass and none after
-  # the second, in 18.5 minutes at 6 threads, and 13 of the 74,235 other
-  # nets got new wires. An earlier trial on run r08's database, with 3,114
-  # changed nets, had stopped at over two million violations.
+  # Route the changed nets globally, then every net again in detail on the
+  # kept guides. Detailed routing of only the changed nets beside the old
+  # wires stopped with over two million violations halfway through its
+  # first pass on run r08's database, as it had in the session before.
   global_route -end_incremental
-  dict for {net_name net} $changed {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -289,9 +264,10 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   extract 9_eco_round$round
   report_eco 9_eco_round$round
 
-  # Keep the best round: a round's new wires can still take back what it
-  # repaired. A round ranks by its worst slack over setup and hold, then by
-  # their total negative slack.
+  # Keep the best round. Detailed routing of every net moves long-wire
+  # paths by tens of ps: in run r19 the worst setup path read -9.5 ps after
+  # the second round and -36.9 ps after the third. A round ranks by its
+  # worst slack over setup and hold, then by their total negative slack.
   set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) * 1e12}]
   set total [expr {([sta::total_negative_slack_cmd max] + [sta::total_negative_slack_cmd min]) * 1e12}]
   puts [format "eco: round %d, worst slack %.1f ps, total negative slack %.1f ps" $round $worst $total]
