@@ -120,7 +120,7 @@ from reading release 1.0 (run r13) and the runs after it.
    * - F2
      - serious
      - The routed ECO repaired on extracted wires and then routed every net again on fresh global routes, so the timing after it was not the timing it had repaired. In run r08 setup went from -12.1 ps at global route to -128.8 ps after the ECO, through hold buffers judged with no wire on their nets.
-     - The ECO works in rounds that keep the routed nets, reroute only the nets whose cells changed or moved, and extract again before the next judgement. Hold is fixed by delay buffers at the endpoint's own pin.
+     - The ECO works in rounds that route the changed nets globally on the kept guides, route every net again in detail and extract again before the next judgement, and the round with the best worst slack is kept. Detailed routing of only the changed nets stopped at over two million violations with more than 3,000 changed nets (r08's trial, run r23) and routed clean with 80 (a trial on r20's database); it is not in the flow. Hold is fixed by delay buffers at the endpoint's own pin.
      - Run r10: the ECO's timing after each round against the extracted timing before it, and the sign-off run on its final layout.
    * - F3
      - serious

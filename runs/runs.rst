@@ -265,6 +265,28 @@ of routing.
      - not read
      - 54,134
      - not counted
+   * - r22
+     - 701cb99's ECO on r20's ECO database, a fifth round, in the working tree
+     - GDS, whole sign-off run, then ``--record`` with no pending row: SIGNOFF PASS
+     - +4.2
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - not read
+     - 54,134
+     - not counted
+   * - r23
+     - a788dcc's ECO (only the changed nets routed again) on r21's routed database
+     - ECO round 1, stopped in detailed routing
+     - -43.1 (routed, before the ECO)
+     - -721
+     - not read
+     - 0
+     - 2,010,105 at half the router's first pass
+     - not read
+     - 54,134
+     - not counted
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -304,3 +326,7 @@ Records
   in the ECO; runs r17 and r18, ECOs on r13's routed database; run r19, a
   clean checkout taken to sign-off and views (release 1.1); run r20, a
   fourth ECO round on r19 taken to sign-off.
+- ``r21_kept_rounds.rst``: run r22, a fifth ECO round on r19's database
+  that passes sign-off; detailed routing of only the changed nets (a trial
+  and run r23); run r21, a clean checkout whose ECO keeps the best of four
+  rounds.
