@@ -41,6 +41,43 @@ proc fanout_registers {net depth} {
   return $found
 }
 
+# registers on port paths, which keep their clock
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set registers [fanout_registers $net 6]
+    } else {
+      set registers [fanin_registers $net 6]
+    }
+    foreach inst $registers { dict set found [$inst getName] 1 }
+  }
+  return $found
+}
+
+# Move a clock pin one level up the tree, from its buffer's output to that
+# buffer's input, and remove a buffer left without a load.
+proc pull_in_clock_pin {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  set upper [[$buffer findITerm A] getNet]
+  if {$upper eq "NULL"} { return 0 }
+  $iterm disconnect
+  $iterm connect $upper
+  set loads 0
+  foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+  if {!$loads} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
 # registers that launch to or capture from a memory, through a few levels of logic
 proc memory_partners {inst {depth 2}} {
   set registers {}

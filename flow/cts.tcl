@@ -145,30 +145,12 @@ proc gated_registers {gate} {
   }
 }
 
-# Pull in the gates whose registers are late. A gate's clock pin moves from
-# its tree buffer's output to that buffer's input, one level up the tree,
-# and a buffer left without a load goes. In run r13 the 256 registers
+# Pull in the gates whose registers are late. In run r13 the 256 registers
 # behind u_reorder.u_stage_gate arrived 36.9 ps after the ungated ones at
 # this stage, and its port registers 54.2 ps after the mean of all registers
 # on the final layout, where sign-off allows 45.5 ps (5% of the period).
 proc pull_in_gate {gate} {
-  set iterm [$gate findITerm CLK]
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
-  set upper [[$buffer findITerm A] getNet]
-  if {$upper eq "NULL"} { return 0 }
-  $iterm disconnect
-  $iterm connect $upper
-  set loads 0
-  foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
-  if {!$loads} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
-  return 1
+  pull_in_clock_pin [$gate findITerm CLK]
 }
 
 proc gate_offset {gate target} {
@@ -264,21 +246,6 @@ sta::redirect_file_end
 # own clock pin, as many as the paths that it launches leave setup slack
 # for. Registers on port paths keep their clock, which the port budgets
 # count from, and hold repair below covers the later capture.
-proc port_registers {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      set registers [fanout_registers $net 6]
-    } else {
-      set registers [fanin_registers $net 6]
-    }
-    foreach inst $registers { dict set found [$inst getName] 1 }
-  }
-  return $found
-}
-
 proc skew_endpoints {ports round} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \

@@ -89,6 +89,45 @@ proc delay_endpoint {pin count name slew} {
   }
 }
 
+# Pull in the launch registers of failing paths, one tree level each. A
+# register on a port path keeps its clock, so a path into one gains only
+# from an earlier launch. After run r21's second round the worst path
+# (-18.3 ps) ran from u_replay.rd_bank, clocked at 510.4 ps, into
+# e_tx_data[237], clocked at 478.2 ps. A register moves only where the
+# paths into it keep the setup margin and two slow delay buffers' worth.
+proc pull_in_launches {ports} {
+  set starts {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} continue
+    dict set starts [get_full_name [get_cells -of_objects $start]] 1
+  }
+  set block [ord::get_db_block]
+  set bound [expr {$::env(FLOW_ECO_SETUP_MARGIN) + 2 * $::env(FLOW_ECO_DELAY_SLOW)}]
+  set pulled 0
+  foreach name [dict keys $starts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_register $inst] || [dict exists $ports $name]} continue
+    set slack Inf
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set pin_slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
+    }
+    if {$slack < $bound} {
+      puts [format "eco: launch %s kept, %.1f ps into it" $name $slack]
+      continue
+    }
+    if {[pull_in_clock_pin [$inst findITerm CLK]]} {
+      puts [format "eco: launch %s pulled in, %.1f ps into it" $name $slack]
+      incr pulled
+    }
+  }
+  return $pulled
+}
+
 # Split the nets whose loads read a slew over the limit, less the margin, on
 # the extracted wires, at either corner. repair_design judges a net on its
 # own estimate of the wires and left such nets alone: in run r16 net26334,
@@ -174,6 +213,7 @@ report_eco 9_eco_routed
 # Each round repairs on extracted wires, routes the changed nets globally,
 # routes every net again in detail on the kept guides and extracts again, so
 # that every judgement uses the wires as routed.
+set ports [port_registers]
 set ranking {}
 for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   set placed {}
@@ -194,6 +234,7 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   # carries no wire until the next extraction (EST-0027), and in run r17 a
   # clone that the round judged so took 92 ps once routed, on the worst
   # path at -58.0 ps.
+  puts "eco: round $round, [pull_in_launches $ports] launch registers pulled in"
   repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
   puts "eco: round $round, [split_slow_nets eco${round}_slew] slow nets split"
   repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_TARGET) -repair_tns 100 -max_passes 5 \
