@@ -10,8 +10,9 @@ names in the protocol model guide. R12 to R16 come from the second reading,
 in which nothing was run. R17 and R18 were found by the link protocol model
 after the initialization exchange was added, and reviewed the same way. F1
 to F5 come from reading the reports of runs r07 and r08 during closure, F6
-from comparing the flow's timing with sign-off's on run r11, and F7 to F10
-from reading release 1.0 (run r13) and the runs after it.
+from comparing the flow's timing with sign-off's on run r11, F7 to F10
+from reading release 1.0 (run r13) and the runs after it, and F11 and F12
+from runs r19 to r21.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,13 @@ from reading release 1.0 (run r13) and the runs after it.
      - The routed ECO's setup repair buffered and cloned with no wire on the nets that it made (EST-0027). With a +10 ps target on run r13's routed database (run r17) the first round read -58.0 ps once routed, through a clone that took 92 ps.
      - The ECO's setup repair only swaps thresholds, sizes cells and swaps pins.
      - Run r18: the same database's first round read -10.6 ps against r13's -20.9 ps.
+   * - F11
+     - serious
+     - Each ECO round routes every net again in detail, which moves long-wire paths by tens of ps, and the flow took the last round whatever it read. Run r19's third round read -36.9 ps against the second's -14.4 ps, and run r21's rounds read -26.8, -18.3, -29.6 and -8.3 ps.
+     - The ECO saves every round with its routing and antenna reports and keeps the one with the best worst slack over setup and hold, for up to four rounds.
+     - Run r21 (clean checkout): the stage's summary ranks the four rounds and kept the fourth.
+   * - F12
+     - serious
+     - A failing path into a port register can gain only from its launch, since the port register keeps its clock. In every ECO round of run r21 the worst path ran from ``u_replay.rd_bank``, clocked 33 ps after ``e_tx_data[237]``.
+     - Each ECO round pulls the launch register of a failing path one tree level in where the paths into it keep 70 ps, never a port register.
+     - Trial eco24 (one round on r21's second-round database) and run r24, its sign-off (SIGNOFF PASS with no pending row, setup +2.0 ps); not yet through a clean checkout.

@@ -5,13 +5,16 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r19, which
-is release 1.1, unless the text names another run. Release 1.1 is not signed
-off, with a worst setup slack of -36.9 ps at sign-off on 2 of 19,332
-endpoints (``u_replay.rd_bank`` into ``e_tx_data[237]``). Hold passes at
-every corner, with a worst slack of +4.2 ps at SS, +11.0 ps at TT and +6.3 ps
-at FF. The ``core_clk`` port registers clock within 41.1 ps of their mean
-arrival, against the 45.45 ps that sign-off allows.
+measured figure on this page comes from the final layout of run r22, which
+is release 1.2, unless the text names another run. Run r22 is the layout of
+release 1.1 (run r19) taken through two more ECO rounds, one in run r20 and
+one in run r22, and then through fill, GDS and a full sign-off run. It passes sign-off (SIGNOFF
+PASS with no pending row), but it was built in the working tree from release
+1.1's database rather than from one commit. The worst setup slack is +4.2 ps
+at SS in the functional mode. Hold passes at every corner in both modes, with
+a worst slack of +9.9 ps at SS, +11.0 ps at TT and +7.2 ps at FF. The
+``core_clk`` port registers clock within 41.3 ps of their mean arrival,
+against the 45.45 ps that sign-off allows.
 
 Building the views
 ------------------
@@ -187,45 +190,45 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 426.9 (358.1 to 543.6)
-     - 488.3 (417.3 to 608.6)
+     - 426.3 (357.1 to 543.3)
+     - 487.9 (416.5 to 608.5)
    * -
      -
      -
      - TT
-     - 312.1 (258.5 to 390.9)
-     - 344.9 (290.5 to 425.3)
+     - 311.7 (257.9 to 390.9)
+     - 344.6 (289.9 to 425.2)
    * -
      -
      -
      - FF
-     - 245.5 (200.6 to 302.7)
-     - 265.1 (220.4 to 322.2)
+     - 245.3 (200.2 to 302.7)
+     - 265.0 (220.0 to 322.3)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 113.9 (106.5 to 126.1)
-     - 154.4 (147.3 to 166.1)
+     - 113.8 (106.4 to 126.1)
+     - 154.3 (147.2 to 166.2)
    * -
      -
      -
      - TT
-     - 81.4 (75.6 to 90.2)
+     - 81.4 (75.6 to 90.3)
      - 106.6 (101.0 to 115.1)
    * -
      -
      -
      - FF
      - 63.3 (58.4 to 70.2)
-     - 79.9 (75.2 to 86.5)
+     - 79.9 (75.3 to 86.5)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-563.8 ps (419.8 to 673.0), against 488.3 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 124.4 to 201.6 ps after its own
+563.6 ps (417.1 to 672.3), against 487.9 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 125.9 to 200.1 ps after its own
 registers. The replay and receive delay memories (``u_replay``,
-``u_rx_delay``) stay closer to theirs, from 89.3 ps before to 19.2 ps after.
+``u_rx_delay``) stay closer to theirs, from 91.4 ps before to 18.3 ps after.
 The block's own timing covers these offsets. The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
@@ -340,110 +343,110 @@ difference, model minus block, at any one port of the group at each corner.
      - FF
    * - ``w_`` inputs
      - setup
-     - 7.3
-     - -5.5
-     - -32.1
-     - -21.8
+     - 9.6
+     - -3.5
+     - -31.8
+     - -21.7
      - -19.7
    * -
      - hold
-     - 370.7
-     - 431.6
-     - -96.2
-     - -56.3
-     - -36.4
+     - 370.1
+     - 431.1
+     - -96.3
+     - -56.2
+     - -36.5
    * - ``w_`` outputs
      - latest
-     - 875.9
-     - 974.7
-     - -98.8
+     - 876.6
+     - 975.4
+     - -99.0
      - -59.9
-     - -39.6
+     - -39.7
    * -
      - earliest
-     - 591.2
-     - 578.5
-     - 31.9
-     - 36.1
+     - 589.7
+     - 577.0
+     - 31.8
+     - 36.3
      - 33.7
    * - ``e_`` inputs
      - setup
-     - -130.4
-     - -139.6
-     - -32.1
-     - -22.6
-     - -16.5
+     - -126.3
+     - -135.1
+     - -30.8
+     - -21.7
+     - -16.3
    * -
      - hold
-     - 371.1
-     - 439.9
+     - 376.8
+     - 432.2
      - -94.2
      - -56.7
      - -38.6
    * - ``e_`` outputs
      - latest
-     - 866.3
-     - 938.5
-     - -79.4
-     - -44.2
-     - -27.1
+     - 861.8
+     - 941.6
+     - -79.8
+     - -44.4
+     - -27.4
    * -
      - earliest
-     - 696.8
-     - 660.9
-     - 48.6
-     - 38.7
+     - 700.6
+     - 664.7
+     - 48.9
+     - 39.4
      - 32.2
    * - ``r_`` inputs
      - setup
-     - 900.4
-     - 925.5
+     - 901.5
+     - 926.6
      - -25.1
-     - -17.9
-     - -14.2
+     - -17.8
+     - -14.1
    * -
      - hold
      - 52.7
-     - 101.5
-     - -50.4
+     - 101.8
+     - -50.5
      - -31.8
-     - -21.2
+     - -21.3
    * - ``r_`` outputs
      - latest
-     - 343.9
-     - 384.7
-     - -40.8
+     - 343.5
+     - 384.3
+     - -40.9
      - -26.2
-     - -17.6
+     - -17.7
    * -
      - earliest
-     - 285.9
-     - 277.7
-     - 12.5
+     - 285.4
+     - 277.3
+     - 12.4
      - 9.5
      - 8.0
    * - ``scan_out``
      - latest
-     - 800.8
-     - 888.9
-     - -88.1
-     - -51.7
-     - -34.8
+     - 797.6
+     - 885.8
+     - -88.2
+     - -51.6
+     - -35.0
    * -
      - earliest
-     - 466.8
-     - 445.5
-     - 32.6
-     - 33.7
-     - 32.5
+     - 467.3
+     - 446.1
+     - 32.4
+     - 33.4
+     - 32.3
 
 The largest difference in every group lies on the optimistic side, and at
-SS it reaches 98.8 ps (the latest ``w_`` outputs). Most of it comes from the
+SS it reaches 99.0 ps (the latest ``w_`` outputs). Most of it comes from the
 5% derates and from the slow edge that the BUFx4 of the constraints gives at
-``core_clk``, which clocks the registers 61.4 ps later at SS. Both are in
+``core_clk``, which clocks the registers 61.6 ps later at SS. Both are in
 the block's own timing and not in the model. In addition, a hold check at
 your receiving registers sees the model's one output figure, which is up to
-48.6 ps later than the block's earliest. Add these differences as margin on
+48.9 ps later than the block's earliest. Add these differences as margin on
 the model's arcs, or time the block flat with its netlist and parasitics.
 ``make views`` writes the full table to ``reports/model_compare.txt``.
 
@@ -473,12 +476,11 @@ findings as its source, and OpenSTA reads each model.
 Open items
 ----------
 
-- Release 1.1 is not signed off. The worst setup slack is -36.9 ps at SS,
-  where 2 of 19,332 endpoints miss. The worst path runs from
-  ``u_replay.rd_bank`` into the register that drives ``e_tx_data[237]``.
-  TT and FF pass setup.
+- Run r22 cannot be rebuilt from the repository alone. Its layout was made
+  in the working tree from release 1.1's database, so no single commit's
+  ``make signoff`` reproduces it.
 - The model's differences to the block's own timing listed above are not
   folded into the model.
 - With the shift constraints, ``check_setup`` reports 10,593 unconstrained
-  endpoints on the final layout of run r19, the same count as on run r08.
-  Their cause has not been read.
+  endpoints on the final layout of run r22, the same count as on runs r08
+  and r19. Their cause has not been read.

@@ -352,12 +352,14 @@ Hold is repaired in three places. After the clock tree it is repaired at both
 corners on the placement estimate with a 5 ps margin. After global route it
 is repaired again on the routed estimate, keeping 10 ps of setup, so that
 only what detailed routing changes is left. The ECO on the routed database
-works in up to four rounds: it extracts the wires, repairs slew and
-capacitance, splits nets still slow on their extracted wires, repairs setup
-to +10 ps by sizing and threshold and pin swaps, and delays each endpoint
-still within 10 ps of a hold miss by BUFx2 cells at its own pin (halfway
-along the wire where the pin is slow or far from its driver), only where the
-endpoint keeps 20 ps of setup after them. It then legalizes only the new and
+works in up to four rounds: it extracts the wires, pulls the late launch
+register of a failing path one tree level in where the paths into it have
+70 ps to spare (never a port register, whose clock the port budgets count
+from), repairs slew and capacitance, splits nets still slow on their
+extracted wires, repairs setup to +10 ps by sizing and threshold and pin
+swaps, and delays each endpoint still within 10 ps of a hold miss by BUFx2
+cells at its own pin (halfway along the wire where the pin is slow or far
+from its driver), only where the endpoint keeps 20 ps of setup after them. It then legalizes only the new and
 resized cells, routes the changed nets on incremental global routes, routes
 every net again in detail on the kept guides, saves the round and extracts
 once more. The round with the best worst slack over setup and hold is kept.

@@ -1,6 +1,97 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``forth_fec`` is the final layout of run r22, with the views
+that ``make views`` wrote from it. **It is signed off**: with no pending
+row, ``signoff run --record`` on that layout ended SIGNOFF PASS with 27
+checks passing, ``signoff run --release`` on it, with r22's figures
+recorded in ``runs/signoff.csv``, ended SIGNOFF PASS with 28, and the own
+checks passed 6 of 6.
+
+The layout was built in the working tree, not by one ``make signoff`` from
+a clean checkout. It is release 1.1's ECO database (run r19, three rounds
+with commit d5d0d26's script) taken through one more ECO round with commit
+51510ad's script (run r20) and one with 701cb99's (run r22), and then
+through ``make final gds signoff`` in a clone of 701cb99. No single commit
+rebuilds it. A clean checkout of HEAD's flow (run r21) ends its four ECO
+rounds at -8.3 ps of setup and -3.5 ps of hold at FF, so the block is
+signed off as a layout and the flow does not yet reach it by itself.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The routed ECO splits a slow net only where the far loads keep the setup
+  slack for the buffer, and puts the first hold buffer of an endpoint that
+  is slow or more than 80 um from its driver halfway along the wire.
+- The ECO runs up to four rounds, saves each, and keeps the one with the
+  best worst slack over setup and hold.
+- Detailed routing of only the changed nets was tried and is not in the
+  flow (``runs/r21_kept_rounds.rst``).
+- After the release layout was built, commit e72758f made each ECO round
+  pull a late launch register one tree level in. It is in the release
+  commit's flow, and no release layout has been built with it.
+
+Figures of run r22
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r22
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4; the bench passes on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - +4.2 ps
+   * - Hold, func and shift
+     - slack at least 0
+     - +9.9 ps at SS, +11.0 ps at TT, +7.2 ps at FF
+   * - Output budgets
+     - slack at least 0
+     - +10.5 ps at SS
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - 41.3 ps at SS
+   * - Clock slew at TT
+     - at most 60 ps
+     - 46.6 ps
+   * - Data slew
+     - at most 320 ps
+     - pass
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.03%
+   * - Routing rules, DRC (sampled windows), LVS
+     - clean
+     - pass
+   * - Die area
+     - at most 69,711 um2
+     - 69,710 um2
+   * - Power, from the workload's activity
+     - none
+     - 153.3 mW, of which 109.9 mW in the memories (an estimate, from their typical-only views and the limits' macro figures)
+   * - SLVT share
+     - at most 35% of instances
+     - 4.6%
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- A clean checkout does not yet build a signed-off layout. The worst path
+  of run r21 is the one that release 1.1 missed (``u_replay.rd_bank`` into
+  ``e_tx_data[237]``), and 33 ps of its period go to a late launch clock.
+- DRC is judged on the windows that the command samples, and the memories'
+  timing and power come from their typical-only views.
+
 Release 1.1
 -----------
 

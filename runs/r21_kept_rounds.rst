@@ -1,5 +1,5 @@
-Runs r21 to r23: a fifth ECO round, routing only the changed nets, kept rounds
-==============================================================================
+Runs r21 to r24: a fifth ECO round, routing only the changed nets, kept rounds, launch pull-in
+==============================================================================================
 
 Release 1.1 (run r19) left setup open at -36.9 ps on 2 endpoints, and run
 r20, a fourth ECO round on r19's database in the working tree, at -4.3 ps
@@ -7,7 +7,8 @@ on 1. This record gives a fifth round on that database taken to sign-off
 (run r22), two trials of detailed routing that keeps the wires of the
 unchanged nets (a trial on r20's database and run r23), and run r21, a
 clean checkout of commit 701cb99 through ``make signoff``, whose ECO keeps
-the best of four rounds. Threads were 4, with 8 for detailed routing except
+the best of four rounds, and a round that pulls in late launch registers
+(trial eco24, taken to sign-off as run r24). Threads were 4, with 8 for detailed routing except
 where a row says otherwise.
 
 Run r22: a fifth round on r20's database
@@ -61,6 +62,10 @@ beside run r21's ECO) ended::
     PASS  slack        36 of 36 items passed, 438 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS forth_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run --release`` on the same layout then ended::
+
+    SIGNOFF PASS forth_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check has nothing to compare in a clone outside the project's
 folder; ``signoff run --only lock`` in the project's folder passed 2 of 2.
@@ -118,3 +123,129 @@ trial with 80 changed nets routed clean, and both runs with over 3,000 did
 not. Commit eeafde6 takes the flow back to routing every net again, so the
 flow at HEAD is the flow of run r21. A round that changes few nets (r20's
 88, r22's 130) could route only those; that split has not been run.
+Run r21: a clean checkout with four kept rounds
+-----------------------------------------------
+
+Run r21 is a clean checkout of commit 701cb99 in a new folder with an
+empty ``build/``, through one ``make signoff``. Its flow is HEAD's: commit
+a788dcc changed the ECO and eeafde6 took that change back, so ``flow/`` and
+the settings are the same in 701cb99 and HEAD. The stages before the ECO
+wrote what r19's did (global route -5.3 ps, 0 overflow; detailed routing 0
+violations; the routed extraction -43.1 / -720.6 ps in both).
+
+Stage times (seconds, 4 threads and 8 for detailed routing, beside runs
+r22, r23, a trial and r24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Placement
+     - Tree
+     - Global route
+     - Detailed route
+     - ECO, four rounds
+   * - 102
+     - 794
+     - 788
+     - 1,395
+     - 2,182
+     - 9,207
+
+The ECO rounds, from the stage's own extraction after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Endpoint delays
+     - Changed nets
+     - Setup WNS / TNS (ps)
+     - Hold WNS, FF (ps)
+   * - 1
+     - 1,120
+     - 3,116
+     - -26.8 / -158.0
+     - -9.0
+   * - 2
+     - 155
+     - 559
+     - -18.3 / -18.3
+     - +8.1
+   * - 3
+     - 33
+     - 136
+     - -29.6 / -43.2
+     - +6.7
+   * - 4 (kept)
+     - 23
+     - 91
+     - -8.3 / -13.2
+     - -3.5
+
+Round 3 lost 11 ps on the path of round 2 with no cell on it changed, as
+r19's third round had, and the kept-round rule would have kept round 2 had
+round 4 been worse. The worst setup path of every round is the same:
+``u_replay.rd_bank`` into ``e_tx_data[237]``, with the launch clocked at
+510.4 ps and the capture at 477.2 ps, so 33 ps of the period go to the
+clock. Round 4's second path (-4.9 ps) is r20's, into
+``u_window.nak_slot_wrap``. Round 4's hold miss is a memory input
+(``u_rx_delay.g_macro[1]``) at FF, one of the 3 endpoints that had no
+setup slack for a buffer.
+
+The whole ``signoff run`` of ``make signoff`` (4 hours 34 minutes from the
+clean checkout, beside the other runs) ended::
+
+    FAIL  slack        33 of 36 items passed
+            fail hold/func/FF: -0.00354 ns (at least 0), u_rx_delay.read_count[0]$_SDFF_PP1_/QN to u_rx_delay.g_macro[1].u_ram.u_ram/ce_in; 1 of 19326 endpoints miss
+            fail hold/shift/FF: -0.00354 ns (at least 0), (the same path)
+            fail setup/func/SS: -0.008319 ns (at least 0), u_replay.rd_bank$_DFFE_PP_/QN to e_tx_data[237]$_DFF_P_/D; 2 of 19332 endpoints miss, by 0.01319 ns in all
+    FAIL  record       19 of 20 items passed
+    SIGNOFF FAIL forth_fec (not signed off): 26 passed; failed: slack, record
+
+Everything else passed, clocks, electrical, routing, DRC and LVS among
+them, and the flow's figures equal sign-off's. The setup miss stood under
+release 1.1's pending row. The own checks passed 6 of 6.
+
+Pulling in late launch registers
+--------------------------------
+
+The tree stage delays the capture register of a failing path, but a
+register on a port path keeps its clock, since the port budgets count from
+it. ``e_tx_data[237]`` is such a register, so its path from
+``u_replay.rd_bank`` (clocked 33 ps later) could gain only from an earlier
+launch. Commit e72758f makes each ECO round pull the launch register of a
+failing path one tree level in (its clock pin moves from its tree buffer's
+output to that buffer's input), where every path into it keeps the setup
+margin and two slow delay buffers' worth (70 ps), and never a port
+register. Hold repair later in the same round covers the earlier launch.
+
+Trial eco24 ran one round of it on r21's second-round database (-18.3 ps)
+in the working tree, before the port-register exclusion was added (2,552
+s, 6 threads for detailed routing beside r21's fourth round)::
+
+    eco: launch u_replay.rd_bank$_DFFE_PP_ pulled in, 450.4 ps into it
+    eco: round 1, 1 launch registers pulled in
+    eco: round 1, 32 endpoint delays (0 of them halfway along a slow or long wire), 2 endpoints without setup slack for one
+    eco: round 1, 128 nets changed
+    eco: round 1, worst slack 2.0 ps, total negative slack 0.0 ps
+
+On the round's extraction setup had no failing endpoint (worst +2.0 ps, from
+``rx_ctrl_field2[1]`` into ``u_window.nak_slot_up``), and
+hold read +7.1 ps at SS and +5.3 ps at FF. ``u_replay.rd_bank`` is not a
+port register, so the exclusion would not have changed the round.
+
+The round's database went through ``make final gds`` in a clone of
+e72758f whose earlier stages were r21's, and then ``signoff run --record``
+with no pending row (run r24)::
+
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS forth_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup read +2.0 ps at SS on the same path as the round's own extraction,
+hold +7.1 ps at SS, +7.4 ps at TT and +5.3 ps at FF, the port-register
+spread 41.3 ps and clock slew 44.4 ps. The own checks passed 6 of 6. Run r24 is, like r22, a
+working-tree layout: r21's clean checkout through its second ECO round and
+one round of the pull-in. A clean checkout of e72758f has not been run, so
+whether four rounds with the pull-in close from r21's routed database is
+not known.

@@ -287,6 +287,28 @@ of routing.
      - not read
      - 54,134
      - not counted
+   * - r21
+     - clean checkout of 701cb99, four ECO rounds, the best kept
+     - GDS, whole sign-off run
+     - -8.3
+     - -13
+     - -3.5 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - not read
+     - 54,134
+     - 72,134 (sign-off's placed_cells)
+   * - r24
+     - e72758f's ECO (launch pull-in), one round on r21's second-round database, in the working tree
+     - GDS, whole sign-off run with no pending row: SIGNOFF PASS
+     - +2.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - not read
+     - 54,134
+     - 72,104 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -329,4 +351,4 @@ Records
 - ``r21_kept_rounds.rst``: run r22, a fifth ECO round on r19's database
   that passes sign-off; detailed routing of only the changed nets (a trial
   and run r23); run r21, a clean checkout whose ECO keeps the best of four
-  rounds.
+  rounds; launch registers pulled in by the ECO (trial eco24 and run r24).

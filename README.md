@@ -10,54 +10,60 @@ CRC, puts flits back in order behind a gap and answers with ACKs and
 selective NAKs. It is one flat level, `forth_fec`, in ASAP7 at 1.1 GHz, with
 16 `fakeram_256x128` and 2 `fakeram7_64x256` macros.
 
-![routed layout](runs/r19_final.png)
+![routed layout](runs/r22_final.png)
 
-The picture shows the cells of run r19's final layout (macros dark, flops
+The picture shows the cells of run r22's final layout (macros dark, flops
 blue, logic grey, buffers green, fill light grey): the reorder banks in the
 west third, the replay banks in the east third, the receive delay pair in
 the middle and the central channel that carries both buses.
 
-The design is **not signed off**: one class is open. Release 1.1 (see
-`doc/release_notes.rst`) is run r19, a clean checkout of commit 0b32425
-taken through one `make signoff` and `make views`, into which commit
-d5d0d26 (the ECO script alone) was pulled while global route ran, so that
-its ECO and later stages ran with d5d0d26's scripts. Its whole `signoff
-run` ended in SIGNOFF FAIL with 25 checks passing: setup missed by 36.9 ps
-on 2 of 19,332 endpoints, and every other failing item was a pending row
-of release 1.0 under which nothing failed any more (hold, port-register
-skew and data slew now pass). With those rows removed and r19's figures
-recorded, `signoff run --record` on the same layout ended SIGNOFF OPEN
-with 26 checks passing and only slack open. The RTL is frozen at commit
-1010fa8 with the outline of `flow/outline.txt` (the one later RTL change,
-at 821faeb, corrects a simulation assertion and synthesizes to the same
-netlist). The figures in the table come from run r19 unless a column says
-otherwise. The ECO changed twice after r19 (commits 51510ad and 2b60a62);
-one more round with 51510ad's script on r19's database read -4.3 ps on one
-endpoint at sign-off (run r20, see Status), and the flow at HEAD has not
-been through a full run.
+Release 1.2 (see `doc/release_notes.rst`) **is signed off**: with no
+pending row, `signoff run --record` on its layout ended SIGNOFF PASS with
+27 checks passing, `signoff run --release` on it SIGNOFF PASS with 28, and
+the own checks passed 6 of 6. Its layout is run r22's, built in the
+working tree: release 1.1's ECO database (run r19)
+taken through one more ECO round with commit 51510ad's script (run r20) and
+one with 701cb99's (run r22), then through `make final gds signoff` in a
+clone of 701cb99. No single commit's `make signoff` rebuilds it, and the
+views and integration notes come from it.
+
+The flow does not yet reach a signed-off layout from a clean checkout.
+Run r21, a clean checkout of 701cb99 through one `make signoff`, kept the
+fourth of its four ECO rounds and ended with setup missed by 8.3 ps on 2
+endpoints and hold by 3.5 ps at FF on a memory input. Its worst path is
+release 1.1's (`u_replay.rd_bank` into `e_tx_data[237]`), with 33 ps of
+the period lost to a launch clock later than the capture's. Commit e72758f
+makes the ECO pull such a launch register one tree level in. One round of
+it on r21's second-round database read +2.0 ps over setup and hold in the
+working tree (trial eco24, taken to sign-off as run r24), and a clean
+checkout of it has not been run. The RTL is frozen at commit 1010fa8 with
+the outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
+corrects a simulation assertion and synthesizes to the same netlist). The
+figures in the table come from run r22 unless a column says otherwise.
 
 ## Targets and results
 
-| Target | Bound | r19 (release 1.1) | r13 (release 1.0) | Source |
+| Target | Bound | r22 (release 1.2) | r19 (release 1.1) | Source |
 |---|---|---|---|---|
 | New-flit throughput, transmit and receive | at least 256 Gb/s | 265.1 Gb/s | 265.1 Gb/s | `signoff` bench and goals |
 | Transmit, receive and retry latency | at most 8, 18 and 5 cycles | 6, 17 and 4 | 6, 17 and 4 | `signoff` bench and goals |
 | Bench on the synthesized and final netlists | passes | 24 of 24 | 24 of 24 | `signoff` gatesim |
 | Coverage | 90% of lines and branches | 99.5% and 97.9% | 99.5% and 97.9% | `signoff` coverage |
-| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | -36.9 ps, 2 endpoints | -20.9 ps, 28 endpoints | `signoff` slack |
-| Output budgets, SS | slack at least 0 | passes (+14.9 ps) | passes | `signoff` slack |
-| Hold, func and shift, SS, TT and FF | slack at least 0 | passes (+4.2 ps SS, +11.0 ps TT, +6.3 ps FF) | -5.5 ps (FF), 2 endpoints; -2.1 ps (SS), 1 | `signoff` slack |
-| Clock slew at register pins, TT | at most 60 ps | 46.4 ps | 46.6 ps | `signoff` clocks |
-| Port-register skew | within 5% of the period (45.5 ps) of the mean | 41.1 ps | 54.2 ps, 3 registers | `signoff` clocks |
-| Data slew | at most 320 ps | passes | 338.1 ps at 3 pins (SS) | `signoff` electrical |
+| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | +4.2 ps | -36.9 ps, 2 endpoints | `signoff` slack |
+| Output budgets, SS | slack at least 0 | +10.5 ps | +14.9 ps | `signoff` slack |
+| Hold, func and shift, SS, TT and FF | slack at least 0 | +9.9 ps SS, +11.0 ps TT, +7.2 ps FF | +4.2 ps SS, +11.0 ps TT, +6.3 ps FF | `signoff` slack |
+| Clock slew at register pins, TT | at most 60 ps | 46.6 ps | 46.4 ps | `signoff` clocks |
+| Port-register skew | within 5% of the period (45.5 ps) of the mean | 41.3 ps | 41.1 ps | `signoff` clocks |
+| Data slew | at most 320 ps | passes | passes | `signoff` electrical |
 | Routing rules on the database | none | passes | passes | `signoff` routing |
-| Static IR drop | at most 2.5% per rail | 1.04% | 0.96% | `signoff` ir |
+| Static IR drop | at most 2.5% per rail | 1.03% | 1.04% | `signoff` ir |
 | DRC | no class beyond a stock block's | passes in the sampled windows | passes in the sampled windows | `signoff` drc |
 | LVS (pins and nets, no device deck for ASAP7) | clean | passes | passes | `signoff` lvs |
 | Die area | at most 69,711 um2 | 69,710 um2 | 69,710 um2 | `signoff` goals |
-| Power, from the workload's activity | none | 153.2 mW (109.9 mW in the memories, an estimate) | 152.9 mW | `signoff` power |
-| SLVT share | at most 35% of instances | 4.6% | 3.5% | own check |
+| Power, from the workload's activity | none | 153.3 mW (109.9 mW in the memories, an estimate) | 153.2 mW | `signoff` power |
+| SLVT share | at most 35% of instances | 4.6% | 4.6% | own check |
 | Own checks (scan shift, reset X, SLVT, outline, withdrawn macro, clock-slew constraint) | pass | 6 of 6 | 6 of 6 | `make own-checks` |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, no pending row) | SIGNOFF OPEN (`--record`, setup pending) | `signoff run` |
 
 Paths that touch the memories are timed with the memories' typical-only
 views, so those figures are estimates, as is the power of the memories.
@@ -66,11 +72,11 @@ views, so those figures are estimates, as is the power of the memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,461 s through `.ci/run` in a clean clone with an empty HOME at commit d5d0d26, beside two flow runs (974 s alone at e755749). |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,364 s through `.ci/run` in a clean clone with an empty HOME at commit e72758f, beside three sign-off runs (974 s alone at e755749). |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, fill and final views, and the GDS. |
-| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. Run r19 took 3 hours 41 minutes (4 threads, 8 for detailed routing, beside other runs), and `make views` 19 more. |
+| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. Run r21 took 4 hours 34 minutes (4 threads, 8 for detailed routing, four ECO rounds, beside other runs), and `make views` takes about 20 more. |
 | `make own-checks` | Scan shift through every chain of the final netlist, the four-state reset simulation, the SLVT share, the outline, the withdrawn macro and the clock-path slew constraint. |
 | `make test-checks`, `make test-own-checks` | Show that the project's own checks fail on bad inputs. |
 | `make model` | The Murphi protocol models (needs `rumur`, outside CI). |
@@ -95,8 +101,12 @@ last recorded run. Items that do not pass stand in `signoff/pending`.
 
 ## Status
 
-Closed, on release 1.1's layout (run r19) unless said otherwise:
+Closed, on release 1.2's layout (run r22) unless said otherwise:
 
+- Sign-off: SIGNOFF PASS with no pending row (`signoff run --record`, 27
+  checks passing, lock checked in the project's folder), and the own checks
+  6 of 6. `signoff run --release` on the same layout, with r22's figures
+  recorded, ended SIGNOFF PASS with 28 checks passing.
 - The RTL of every unit with its 18 macros, frozen at commit 1010fa8. The
   bench's twelve runs pass on the RTL and on both netlists, coverage is in
   CI, and the mutants are caught above the bars with two survivors that
@@ -104,51 +114,50 @@ Closed, on release 1.1's layout (run r19) unless said otherwise:
   the specification's form of the initialization rules and passes.
 - The outline at 53% utilization (323.136 x 215.730 um die), derived in the
   plan from the r05 placement and now a locked goal.
-- The constraints of both modes against the specification's port entries:
-  sign-off's `sdc`, `constrained` and `exceptions` checks pass.
-- Hold in both modes at SS, TT and FF, the output budgets, data slew,
-  clock slew and the port-register spread (41.1 ps against 45.5 ps).
-- Routing rules, DRC in the sampled windows, LVS, IR drop (1.04%),
-  equivalence, gate-level simulation, power and the goals.
 - The flow to GDS, each stage saving its database: scan chains, a clock
   tree whose clock gates are balanced in both directions, a clock branch
   for each memory bank with a driver at each memory, memories and capture
   registers skewed for setup, port buffers, hold repair after the tree and
-  after global route, and a routed ECO of three rounds (slow nets split,
-  setup repaired by sizing to +10 ps, hold buffers at endpoint pins, every
-  net routed again), detailed routing with no router violation, fill and
-  streaming. The flow's final setup and fast-corner hold figures equal
-  sign-off's, and its hold at SS is within 0.3 ps of it.
-- Placement repeats: two clean checkouts of commit 0964183 wrote
-  byte-identical placed databases (`runs/r17_balance_eco.rst`).
+  after global route, and a routed ECO of up to four rounds of which the
+  best is kept (slow nets split, setup repaired by sizing to +10 ps, hold
+  buffers at endpoint pins, every net routed again), detailed routing with
+  no router violation, fill and streaming, run end to end by r21. The
+  flow's final setup and fast-corner hold figures equal sign-off's (r21).
+  Each ECO round also pulls late launch registers in from e72758f on,
+  which has run only in r24.
+- The constraints of both modes against the specification's port entries:
+  sign-off's `sdc`, `constrained` and `exceptions` checks pass.
+- Setup (+4.2 ps), hold in both modes at SS, TT and FF, the output budgets,
+  data slew, clock slew and the port-register spread (41.3 ps against
+  45.5 ps).
+- Routing rules, DRC in the sampled windows, LVS, IR drop (1.03%),
+  equivalence, gate-level simulation, power and the goals.
 - `make views` builds the hand-off views from the final database, and
-  `doc/integration.rst` describes them; release 1.1's views were built by
-  run r19.
+  `doc/integration.rst` describes them; release 1.2's views were built
+  from run r22's layout.
+- Placement repeats: two clean checkouts of commit 0964183 wrote
+  byte-identical placed databases (`runs/r17_balance_eco.rst`), and run
+  r21's stages up to the routed extraction read what r19's did.
 - CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit d5d0d26, in 1,461 s beside two flow runs.
+  empty HOME at commit e72758f, in 1,364 s beside three sign-off runs.
 
-Open, in `signoff/pending` with its figure (run r19):
+Open:
 
-- Setup: -36.9 ps on 2 endpoints. The worst runs from `u_replay.rd_bank`
-  into the east output register `e_tx_data[237]` through `_64533_`, an
-  OAI21x1 with no larger size in the kept libraries that drives 12.7 fF of
-  wire. The path read -9.5 ps after the second ECO round and grew by 27 ps
-  when the third round routed every net again; the ECO's setup repair only
-  sizes cells, since the nets it makes carry no wire until the next
-  extraction (review finding F10).
-
-After the release, run r20 took r19's ECO database through one more ECO
-round with commit 51510ad's script (hold buffers of far or slow endpoints
-start halfway along the wire, review finding F8), in the working tree. A
-whole `signoff run` on its final layout ended SIGNOFF OPEN with 27 checks
-passing: setup missed by 4.3 ps on one endpoint (`u_window.nak_slot_wrap`),
-through a buffer that the round's split had put ahead of 7 far loads, and
-everything else passed. The split's setup check charges that buffer again
-at HEAD, a change that has not been run. Neither r20 nor HEAD's flow has
-been through a clean checkout.
-
-Other open points:
-
+- A clean checkout does not yet build a signed-off layout, so the project's
+  own bar (one `make signoff` from a clean checkout) is not met. Run r21
+  (701cb99, whose flow differs from HEAD's only by e72758f's launch
+  pull-in) ended its `signoff run` with setup -8.3 ps on 2 endpoints and
+  hold -3.5 ps at FF on one memory input (`u_rx_delay.g_macro[1]`, which
+  had no setup slack for a buffer). Detailed routing of every net in each
+  ECO round moves long-wire paths by tens of ps (r21's rounds read -26.8,
+  -18.3, -29.6 and -8.3 ps), and routing only the changed nets stopped at
+  two million violations with more than 3,000 changed nets
+  (`runs/r21_kept_rounds.rst`).
+- The launch pull-in of e72758f has run as one ECO round on r21's second
+  round database (trial eco24, +2.0 ps over setup and hold on the round's
+  extraction) and through sign-off as run r24 (SIGNOFF PASS with no
+  pending row: setup +2.0 ps, hold +5.3 ps at FF, port-register spread
+  41.3 ps). It has not been through a clean checkout.
 - Memory clocks (review finding F1): each memory is placed by its setup
   paths rather than balanced on its registers, so the reorder memories
   arrive well after their registers at SS by design. The finding's 15 ps
@@ -157,6 +166,3 @@ Other open points:
 - DRC is judged on the windows that the command samples.
 - The port register strips were tried and taken out (run r10a): they
   congested global route.
-- Run r19 is a clean checkout of 0b32425 with d5d0d26 pulled in before its
-  ECO, not one commit end to end; the stages before the ECO read the same
-  files in both commits.
