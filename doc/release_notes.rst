@@ -5,8 +5,8 @@ Release 1.2
 -----------
 
 Release 1.2 of ``forth_fec`` is the final layout of run r22, with the views
-that ``make views`` wrote from it. **It is signed off**: with no pending
-row, ``signoff run --record`` on that layout ended SIGNOFF PASS with 27
+that ``make views`` wrote from it. **The layout passes sign-off**: with no
+pending row, ``signoff run --record`` on that layout ended SIGNOFF PASS with 27
 checks passing, ``signoff run --release`` on it, with r22's figures
 recorded in ``runs/signoff.csv``, ended SIGNOFF PASS with 28, and the own
 checks passed 6 of 6.
@@ -16,9 +16,11 @@ a clean checkout. It is release 1.1's ECO database (run r19, three rounds
 with commit d5d0d26's script) taken through one more ECO round with commit
 51510ad's script (run r20) and one with 701cb99's (run r22), and then
 through ``make final gds signoff`` in a clone of 701cb99. No single commit
-rebuilds it. A clean checkout of HEAD's flow (run r21) ends its four ECO
-rounds at -8.3 ps of setup and -3.5 ps of hold at FF, so the block is
-signed off as a layout and the flow does not yet reach it by itself.
+rebuilds it. A clean checkout of 701cb99 (run r21), whose flow is HEAD's
+without the launch pull-in of e72758f, ends its four ECO rounds at -8.3 ps
+of setup and -3.5 ps of hold at FF. **The block is not
+signed off by the project's own bar**, one ``make signoff`` from a clean
+checkout: the flow does not yet reach such a layout by itself.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,15 +17,18 @@ blue, logic grey, buffers green, fill light grey): the reorder banks in the
 west third, the replay banks in the east third, the receive delay pair in
 the middle and the central channel that carries both buses.
 
-Release 1.2 (see `doc/release_notes.rst`) **is signed off**: with no
-pending row, `signoff run --record` on its layout ended SIGNOFF PASS with
-27 checks passing, `signoff run --release` on it SIGNOFF PASS with 28, and
-the own checks passed 6 of 6. Its layout is run r22's, built in the
-working tree: release 1.1's ECO database (run r19)
-taken through one more ECO round with commit 51510ad's script (run r20) and
-one with 701cb99's (run r22), then through `make final gds signoff` in a
-clone of 701cb99. No single commit's `make signoff` rebuilds it, and the
-views and integration notes come from it.
+Release 1.2 (see `doc/release_notes.rst`) is a layout that **passes
+sign-off**: with no pending row, `signoff run --record` on it ended
+SIGNOFF PASS with 27 checks passing, `signoff run --release` SIGNOFF PASS
+with 28, and the own checks passed 6 of 6. Its layout is run r22's, built
+in the working tree: release 1.1's ECO database (run r19) taken through one
+more ECO round with commit 51510ad's script (run r20) and one with
+701cb99's (run r22), then through `make final gds signoff` in a clone of
+701cb99. No single commit's `make signoff` rebuilds it, and the views and
+integration notes come from it. **The block is not signed off by the
+project's own bar**, one `make signoff` from a clean checkout, which three
+clean checkouts have missed on setup (r13 -20.9 ps, r19 -36.9 ps, r21
+-8.3 ps).
 
 The flow does not yet reach a signed-off layout from a clean checkout.
 Run r21, a clean checkout of 701cb99 through one `make signoff`, kept the
@@ -152,7 +155,9 @@ Open:
   ECO round moves long-wire paths by tens of ps (r21's rounds read -26.8,
   -18.3, -29.6 and -8.3 ps), and routing only the changed nets stopped at
   two million violations with more than 3,000 changed nets
-  (`runs/r21_kept_rounds.rst`).
+  (`runs/r21_kept_rounds.rst`). `signoff/pending` is empty, since release
+  1.2's layout passes with no row, so a clean `make signoff` that misses
+  setup or hold ends in SIGNOFF FAIL.
 - The launch pull-in of e72758f has run as one ECO round on r21's second
   round database (trial eco24, +2.0 ps over setup and hold on the round's
   extraction) and through sign-off as run r24 (SIGNOFF PASS with no
