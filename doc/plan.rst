@@ -360,9 +360,11 @@ extracted wires, repairs setup to +10 ps by sizing and threshold and pin
 swaps, and delays each endpoint still within 10 ps of a hold miss by BUFx2
 cells at its own pin (halfway along the wire where the pin is slow or far
 from its driver), only where the endpoint keeps 20 ps of setup after them. It then legalizes only the new and
-resized cells, routes the changed nets on incremental global routes, routes
-every net again in detail on the kept guides, saves the round and extracts
-once more. The round with the best worst slack over setup and hold is kept.
+resized cells, routes the changed nets on incremental global routes and
+saves the round and extracts once more. A round that changed at most 300
+nets routes only those again in detail, beside the kept wires; a larger
+round, or a local route that leaves a violation or stops, routes every net
+again in detail on the kept guides. The round with the best worst slack over setup and hold is kept.
 A buffer at the endpoint's pin slows no other load of the net, so no setup
 path that shares the driver pays for the fix.
 

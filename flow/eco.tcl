@@ -137,6 +137,24 @@ proc pull_in_launches {ports} {
 # to a lone load), where their setup slack pays for the buffer. Run r20,
 # which did not charge it, split 7 of net14422's 33 loads and the path
 # through the buffer went from over 20 ps to -4.3 ps.
+# An instance's master, location and the net on each of its pins, so that a
+# resized, moved or pin-swapped cell counts as changed.
+proc inst_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  list [[$inst getMaster] getName] [$inst getLocation] $nets
+}
+
+# Count the violations in a detailed router's report.
+proc drc_count {path} {
+  set handle [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -218,7 +236,7 @@ set ranking {}
 for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   set placed {}
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set placed [$inst getName] [inst_state $inst]
   }
   global_route -start_incremental
 
@@ -270,30 +288,68 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   global_connect
   check_placement -verbose
 
-  # Count the nets whose cells changed or moved.
+  # Count the nets whose cells changed, moved or had their pins swapped.
+  # A removed cell's nets count too, since their wires still reach its pins.
   set changed {}
+  set present {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    dict set present $name 1
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
     }
   }
+  dict for {name state} $placed {
+    if {[dict exists $present $name]} continue
+    foreach net_name [lindex $state 2] {
+      if {$net_name eq ""} continue
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
+    }
+  }
   puts "eco: round $round, [dict size $changed] nets changed"
 
-  # Route the changed nets globally, then every net again in detail on the
-  # kept guides. Detailed routing of only the changed nets beside the old
-  # wires stopped with over two million violations halfway through its
-  # first pass on run r08's database, as it had in the session before.
+  # Route the changed nets globally. A round that changed few nets routes
+  # only those again in detail, beside the kept wires of every other net:
+  # routing every net again moves long-wire paths by tens of ps a round (run
+  # r21's third round lost 11 ps on a path with no cell changed). On run
+  # r20's database 80 changed nets routed so with none left after the
+  # second pass, and 13 of 74,235 other nets got new wires. With thousands
+  # of changed nets it does not converge (run r08's database with 3,114,
+  # run r23 with 9,450: about two million violations halfway through the
+  # first pass), so a larger round, and a local route that leaves any
+  # violation or stops with an error, routes every net again in detail on
+  # the kept guides.
   global_route -end_incremental
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+  set drc $report_dir/9_eco_drc_round$round.rpt
+  set local [expr {[dict size $changed] <= $::env(FLOW_ECO_LOCAL_NETS)}]
   set_thread_count $::env(FLOW_ROUTE_THREADS)
-  detailed_route -output_drc $report_dir/9_eco_drc_round$round.rpt -verbose 1
+  if {$local} {
+    dict for {net_name net} $changed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+      puts "eco: round $round, routing the changed nets alone stopped: $message"
+      set local 0
+    } elseif {[set left [drc_count $drc]] > 0 || ![design_is_routed]} {
+      puts "eco: round $round, routing the changed nets alone left $left violations"
+      set local 0
+    } else {
+      puts "eco: round $round, [dict size $changed] changed nets routed alone"
+    }
+  }
+  if {!$local} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $drc -verbose 1
+    puts "eco: round $round, every net routed again"
+  }
   set_thread_count $::env(FLOW_THREADS)
   if {![design_is_routed]} { error "eco: unrouted nets remain after round $round" }
 
@@ -328,9 +384,7 @@ file copy -force $report_dir/9_eco_antenna_round$best.rpt $report_dir/9_eco_ante
 file copy -force $out_dir/reports/9_eco_round${best}_timing.txt $out_dir/reports/9_eco_timing.txt
 
 # count what is left
-set handle [open $report_dir/9_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+set violations [drc_count $report_dir/9_eco_drc.rpt]
 puts "eco: $violations routing violations left"
 set handle [open $report_dir/9_eco_summary.txt w]
 puts $handle "rounds $rounds"

@@ -111,6 +111,10 @@ export FLOW_ECO_HOLD_MARGIN := 10
 export FLOW_ECO_SETUP_MARGIN := 20
 export FLOW_ECO_DELAY_FAST := 12
 export FLOW_ECO_DELAY_SLOW := 25
+# a round that changes at most this many nets routes only those again in
+# detail (80 routed clean on run r20's database; 3,114 and 9,450 did not
+# converge)
+export FLOW_ECO_LOCAL_NETS := 300
 
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
