@@ -355,7 +355,10 @@ only what detailed routing changes is left. The ECO on the routed database
 works in up to four rounds: it extracts the wires, pulls the late launch
 register of a failing path one tree level in where the paths into it have
 70 ps to spare (never a port register, whose clock the port budgets count
-from), repairs slew and capacitance, splits nets still slow on their
+from) and each path out of it stays repairable for hold, moves the
+memories' clocks for setup only as far as every pin on the other side
+stays repairable for hold (an endpoint is repairable when it keeps the hold
+margin or has the setup slack for the delay buffers it would need), repairs slew and capacitance, splits nets still slow on their
 extracted wires, repairs setup to +10 ps by sizing and threshold and pin
 swaps, and delays each endpoint still within 10 ps of a hold miss by BUFx2
 cells at its own pin (halfway along the wire where the pin is slow or far

@@ -89,12 +89,32 @@ proc delay_endpoint {pin count name slew} {
   }
 }
 
+# Largest arrival of a clock rise at pin lower less that at pin upper, ps,
+# over the clocks and corners that reach both.
+proc clock_step {upper lower} {
+  set late [::clock_arrival::at_vertex [lindex [$lower vertices] 0] rise]
+  set early [::clock_arrival::at_vertex [lindex [$upper vertices] 0] rise]
+  set step 0.0
+  dict for {clock corners} $late {
+    dict for {corner seconds} $corners {
+      if {![dict exists $early $clock $corner]} continue
+      set step [expr {max($step, ($seconds - [dict get $early $clock $corner]) * 1e12)}]
+    }
+  }
+  return $step
+}
+
 # Pull in the launch registers of failing paths, one tree level each. A
 # register on a port path keeps its clock, so a path into one gains only
 # from an earlier launch. After run r21's second round the worst path
 # (-18.3 ps) ran from u_replay.rd_bank, clocked at 510.4 ps, into
 # e_tx_data[237], clocked at 478.2 ps. A register moves only where the
-# paths into it keep the setup margin and two slow delay buffers' worth.
+# paths into it keep the setup margin and two slow delay buffers' worth,
+# and where each output pin stays hold-repairable once its clock comes
+# earlier by the skipped buffer's largest delay over the corners: in run
+# r26 the first round pulled in u_reorder.out_buf, and in the second its
+# path into a reorder memory read -30.2 ps of hold at SS with no setup
+# slack for a delay buffer.
 proc pull_in_launches {ports} {
   set starts {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
@@ -120,7 +140,25 @@ proc pull_in_launches {ports} {
       puts [format "eco: launch %s kept, %.1f ps into it" $name $slack]
       continue
     }
-    if {[pull_in_clock_pin [$inst findITerm CLK]]} {
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set step [clock_step [get_pins [[$driver getInst] getName]/A] [get_pins $name/CLK]]
+    set repairable 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+      if {![hold_repairable $hold $setup $step]} {
+        puts [format "eco: launch %s kept, %.1f ps of hold and %.1f of setup out of it, %.1f ps earlier" \
+                $name $hold $setup $step]
+        set repairable 0
+      }
+    }
+    if {!$repairable} continue
+    if {[pull_in_clock_pin $clock_pin]} {
       puts [format "eco: launch %s pulled in, %.1f ps into it" $name $slack]
       incr pulled
     }
@@ -244,7 +282,7 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   # tree's real wires have moved the registers against the memories (run
   # r10: 2 to 62 ps). A new delay buffer's short nets carry no parasitics
   # until the next extraction.
-  puts "eco: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4]"
+  puts "eco: memories skewed for setup\n[skew_memories $::env(FLOW_MEMORY_SKEW_TARGET) 4 1]"
 
   # slew and capacitance, the nets still slow on their extracted wires, then
   # setup to a margin that the new routes can take back. Setup repair only
@@ -288,26 +326,35 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   global_connect
   check_placement -verbose
 
-  # Count the nets whose cells changed, moved or had their pins swapped.
-  # A removed cell's nets count too, since their wires still reach its pins.
+  # Count the nets of new, resized and moved cells, the nets that a kept
+  # cell's pin left or joined (a buffer at a pin, a pin swap), and a
+  # removed cell's nets, whose wires still reach its pins.
   set changed {}
-  set present {}
+  set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    dict set present $name 1
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+    set state [inst_state $inst]
+    if {[dict exists $placed $name]} {
+      set old [dict get $placed $name]
+      if {$old eq $state} { dict set placed $name {}; continue }
+      if {[lrange $old 0 1] eq [lrange $state 0 1]} {
+        foreach before [lindex $old 2] after [lindex $state 2] {
+          if {$before ne $after} { lappend names $before $after }
+        }
+        dict set placed $name {}
+        continue
+      }
+      dict set placed $name {}
     }
+    lappend names {*}[lindex $state 2]
   }
   dict for {name state} $placed {
-    if {[dict exists $present $name]} continue
-    foreach net_name [lindex $state 2] {
-      if {$net_name eq ""} continue
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
-    }
+    if {$state ne ""} { lappend names {*}[lindex $state 2] }
+  }
+  foreach net_name $names {
+    if {$net_name eq "" || [dict exists $changed $net_name]} continue
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
   }
   puts "eco: round $round, [dict size $changed] nets changed"
 

@@ -254,14 +254,50 @@ proc memory_slacks {driver} {
   list $into $out
 }
 
+# Whether an endpoint whose hold and setup slack, ps, are read now keeps
+# the ECO's hold margin once its clock comes later (or its launch earlier)
+# by shift ps, or else has the setup slack, shift included, for the delay
+# buffers that the ECO's hold repair would put at it.
+proc hold_repairable {hold setup shift} {
+  set hold [expr {$hold - $shift}]
+  if {$hold >= $::env(FLOW_ECO_HOLD_MARGIN)} { return 1 }
+  set count [expr {int(ceil(($::env(FLOW_ECO_HOLD_MARGIN) - $hold) / double($::env(FLOW_ECO_DELAY_FAST))))}]
+  expr {$setup + $shift >= $::env(FLOW_ECO_SETUP_MARGIN) + $count * $::env(FLOW_ECO_DELAY_SLOW)}
+}
+
+# Whether every data pin of the memories on one driver, on the side given
+# (input or output), stays hold-repairable when the clock moves by shift ps.
+proc memory_skew_repairable {driver side shift} {
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {($side eq "input") != [$pin isInputSignal]} continue
+      set sta_pin [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+      set hold [get_property $sta_pin slack_min]
+      set setup [get_property $sta_pin slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+      if {![hold_repairable $hold $setup $shift]} { return 0 }
+    }
+  }
+  return 1
+}
+
 # Skew the memories for setup. Balanced on the registers around them, the
 # reorder memories of one bank lost 48 ps on their enable paths at the tree
 # stage while their read paths kept 394 ps. Where one side of a memory is
 # short of the target and the other has more, its clock moves by delay
 # buffers of about FLOW_SKEW_DELAY ahead of its driver, later for the write
 # side and earlier (one buffer taken out) for the read side, no further than
-# the short side needs. Returns a line for each memory driver.
-proc skew_memories {target rounds} {
+# the short side needs. With hold_check set (the routed ECO), a memory's
+# clock moves later only as far as every input pin stays hold-repairable,
+# and earlier only where every output pin does: in run r26's second ECO
+# round one reorder memory moved 41 ps later for the setup into it, and
+# the hold into it from a register read -30.2 ps at SS with no setup slack
+# left for a delay buffer. Returns a line for each memory driver.
+proc skew_memories {target rounds {hold_check 0}} {
   set block [ord::get_db_block]
   set step $::env(FLOW_SKEW_DELAY)
   set before {}
@@ -275,8 +311,20 @@ proc skew_memories {target rounds} {
       if {$round == 1} { dict set before [$driver getName] [list $into $out] }
       if {$into < $target && $out - $into >= 2 * $step} {
         set shift [expr {min(($out - $into) / 2.0, $target - $into)}]
-        lappend moves [list $driver [expr {max(1, min(3, int(ceil($shift / $step))))}]]
+        set count [expr {max(1, min(3, int(ceil($shift / $step))))}]
+        if {$hold_check} {
+          while {$count > 0 && ![memory_skew_repairable $driver input [expr {$count * $step}]]} { incr count -1 }
+          if {$count < 1} {
+            puts "  [$driver getName] kept: hold into its memories"
+            continue
+          }
+        }
+        lappend moves [list $driver $count]
       } elseif {$out < $target && $into - $out >= 2 * $step} {
+        if {$hold_check && ![memory_skew_repairable $driver output $step]} {
+          puts "  [$driver getName] kept: hold out of its memories"
+          continue
+        }
         lappend moves [list $driver -1]
       }
     }
