@@ -236,20 +236,31 @@ proc build_memory_branches {macros} {
   }
 }
 
-# Worst setup slack into and out of the memories on a memory driver, ps.
-proc memory_slacks {driver} {
-  set into Inf
-  set out Inf
+# The data pins of the memories on a memory driver: {pin is_input} pairs,
+# the pins as the timer names them.
+proc memory_data_pins {driver} {
+  set pins {}
   foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
-      if {![string is double -strict $slack]} continue
-      if {[$pin isInputSignal]} { set into [expr {min($into, $slack)}] } else { set out [expr {min($out, $slack)}] }
+      lappend pins [list [get_pins [$inst getName]/[[$pin getMTerm] getName]] [$pin isInputSignal]]
     }
+  }
+  return $pins
+}
+
+# Worst setup slack into and out of the memories on a memory driver, ps.
+proc memory_slacks {driver} {
+  set into Inf
+  set out Inf
+  foreach entry [memory_data_pins $driver] {
+    lassign $entry pin input
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    if {$input} { set into [expr {min($into, $slack)}] } else { set out [expr {min($out, $slack)}] }
   }
   list $into $out
 }
@@ -268,19 +279,13 @@ proc hold_repairable {hold setup shift} {
 # Whether every data pin of the memories on one driver, on the side given
 # (input or output), stays hold-repairable when the clock moves by shift ps.
 proc memory_skew_repairable {driver side shift} {
-  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {($side eq "input") != [$pin isInputSignal]} continue
-      set sta_pin [get_pins [$inst getName]/[[$pin getMTerm] getName]]
-      set hold [get_property $sta_pin slack_min]
-      set setup [get_property $sta_pin slack_max]
-      if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
-      if {![hold_repairable $hold $setup $shift]} { return 0 }
-    }
+  foreach entry [memory_data_pins $driver] {
+    lassign $entry pin input
+    if {($side eq "input") != $input} continue
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+    if {![hold_repairable $hold $setup $shift]} { return 0 }
   }
   return 1
 }
