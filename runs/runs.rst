@@ -310,6 +310,40 @@ of routing.
      - 54,134
      - 72,104 (sign-off's placed_cells)
 
+   * - r26
+     - clean checkout of eb24dd5 (launch pull-in), four ECO rounds, the best kept
+     - GDS, whole sign-off run
+     - -16.2
+     - -125
+     - -10.9 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - not read
+     - 54,134
+     - 71,884 (sign-off's placed_cells)
+   * - r27
+     - clean checkout of 8594765 (local routing of small rounds)
+     - ECO round 3, stopped by hand (its rounds repeated r26's)
+     - -16.2 (round 1's extraction)
+     - -137
+     - -10.9 (FF, round 1's extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - 54,134
+     - not counted
+   * - t28
+     - 38fcfd3's ECO (hold checks on clock moves) on r26's routed database
+     - ECO round 4 running when recorded
+     - -2.0 (round 3's extraction)
+     - -2
+     - +4.2 (SS, round 3's extraction)
+     - 0
+     - 0 (router, round 3)
+     - not read
+     - 54,134
+     - not counted
+
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
 
@@ -352,3 +386,6 @@ Records
   that passes sign-off; detailed routing of only the changed nets (a trial
   and run r23); run r21, a clean checkout whose ECO keeps the best of four
   rounds; launch registers pulled in by the ECO (trial eco24 and run r24).
+- ``r26_hold_checks.rst``: run r26, a clean checkout with the launch
+  pull-in; run r27, local routing of small rounds (stopped); trial t28,
+  hold checks on the ECO's clock moves.

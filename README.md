@@ -26,21 +26,26 @@ more ECO round with commit 51510ad's script (run r20) and one with
 701cb99's (run r22), then through `make final gds signoff` in a clone of
 701cb99. No single commit's `make signoff` rebuilds it, and the views and
 integration notes come from it. **The block is not signed off by the
-project's own bar**, one `make signoff` from a clean checkout, which three
-clean checkouts have missed on setup (r13 -20.9 ps, r19 -36.9 ps, r21
--8.3 ps).
+project's own bar**, one `make signoff` from a clean checkout, which four
+clean checkouts have missed (setup: r13 -20.9 ps, r19 -36.9 ps, r21
+-8.3 ps, r26 -16.2 ps, the last with hold -10.9 ps at FF as well).
 
 The flow does not yet reach a signed-off layout from a clean checkout.
-Run r21, a clean checkout of 701cb99 through one `make signoff`, kept the
-fourth of its four ECO rounds and ended with setup missed by 8.3 ps on 2
-endpoints and hold by 3.5 ps at FF on a memory input. Its worst path is
-release 1.1's (`u_replay.rd_bank` into `e_tx_data[237]`), with 33 ps of
-the period lost to a launch clock later than the capture's. Commit e72758f
-makes the ECO pull such a launch register one tree level in. One round of
-it on r21's second-round database read +2.0 ps over setup and hold in the
-working tree (trial eco24, taken to sign-off as run r24), and a clean
-checkout of it has not been run. The RTL is frozen at commit 1010fa8 with
-the outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
+Run r26, a clean checkout of eb24dd5 (with e72758f's launch pull-in)
+through one `make signoff`, kept the first of its four ECO rounds and
+ended SIGNOFF FAIL on slack alone: setup -16.2 ps on 15 endpoints and hold
+-4.2 ps at SS and -10.9 ps at FF. Its later rounds met setup and lost
+hold: the first round pulled `u_reorder.out_buf` in by 40 ps and the
+second moved a reorder memory's clock 41 ps later, which left -30.2 ps of
+hold at SS into that memory with no setup slack for a delay buffer
+(`runs/r26_hold_checks.rst`). Commit 38fcfd3 makes both moves only where
+every pin whose hold they cost stays repairable. Its ECO on r26's routed
+database (trial t28, in a clone of 38fcfd3 with r26's stage databases)
+read -24.2, -3.7 and -2.0 ps over setup and hold on its first three
+rounds' extractions, with hold at +4.2 ps at SS and +8.2 ps at FF after
+the third; its fourth round and sign-off were running when this was
+written. A clean checkout of 38fcfd3 has not been run. The RTL is frozen
+at commit 1010fa8 with the outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
 corrects a simulation assertion and synthesizes to the same netlist). The
 figures in the table come from run r22 unless a column says otherwise.
 
@@ -75,11 +80,11 @@ views, so those figures are estimates, as is the power of the memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,364 s through `.ci/run` in a clean clone with an empty HOME at commit e72758f, beside three sign-off runs (974 s alone at e755749). |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,277 s through `.ci/run` in a clean clone with an empty HOME at commit 8594765, beside two flow runs (974 s alone at e755749). |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, fill and final views, and the GDS. |
-| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. Run r21 took 4 hours 34 minutes (4 threads, 8 for detailed routing, four ECO rounds, beside other runs), and `make views` takes about 20 more. |
+| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. Run r26 took 5 hours 6 minutes (4 threads, 8 for detailed routing, four ECO rounds, beside other runs), and `make views` takes about 20 more. |
 | `make own-checks` | Scan shift through every chain of the final netlist, the four-state reset simulation, the SLVT share, the outline, the withdrawn macro and the clock-path slew constraint. |
 | `make test-checks`, `make test-own-checks` | Show that the project's own checks fail on bad inputs. |
 | `make model` | The Murphi protocol models (needs `rumur`, outside CI). |
@@ -124,10 +129,13 @@ Closed, on release 1.2's layout (run r22) unless said otherwise:
   after global route, and a routed ECO of up to four rounds of which the
   best is kept (slow nets split, setup repaired by sizing to +10 ps, hold
   buffers at endpoint pins, every net routed again), detailed routing with
-  no router violation, fill and streaming, run end to end by r21. The
-  flow's final setup and fast-corner hold figures equal sign-off's (r21).
-  Each ECO round also pulls late launch registers in from e72758f on,
-  which has run only in r24.
+  no router violation, fill and streaming, run end to end by r21 and r26
+  (eb24dd5, with the launch pull-in). The flow's final setup and
+  fast-corner hold figures equal sign-off's (r21, r26). From 8594765 a
+  round that changes at most 300 nets routes only those again in detail,
+  and from 38fcfd3 the launch pull-in and the memory skew in the ECO keep
+  every pin whose hold they cost repairable; neither has been through a
+  clean checkout (see Open).
 - The constraints of both modes against the specification's port entries:
   sign-off's `sdc`, `constrained` and `exceptions` checks pass.
 - Setup (+4.2 ps), hold in both modes at SS, TT and FF, the output budgets,
@@ -142,27 +150,31 @@ Closed, on release 1.2's layout (run r22) unless said otherwise:
   byte-identical placed databases (`runs/r17_balance_eco.rst`), and run
   r21's stages up to the routed extraction read what r19's did.
 - CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit e72758f, in 1,364 s beside three sign-off runs.
+  empty HOME at commit 8594765, in 1,277 s beside two flow runs.
 
 Open:
 
 - A clean checkout does not yet build a signed-off layout, so the project's
-  own bar (one `make signoff` from a clean checkout) is not met. Run r21
-  (701cb99, whose flow differs from HEAD's only by e72758f's launch
-  pull-in) ended its `signoff run` with setup -8.3 ps on 2 endpoints and
-  hold -3.5 ps at FF on one memory input (`u_rx_delay.g_macro[1]`, which
-  had no setup slack for a buffer). Detailed routing of every net in each
-  ECO round moves long-wire paths by tens of ps (r21's rounds read -26.8,
-  -18.3, -29.6 and -8.3 ps), and routing only the changed nets stopped at
-  two million violations with more than 3,000 changed nets
-  (`runs/r21_kept_rounds.rst`). `signoff/pending` is empty, since release
-  1.2's layout passes with no row, so a clean `make signoff` that misses
-  setup or hold ends in SIGNOFF FAIL.
-- The launch pull-in of e72758f has run as one ECO round on r21's second
-  round database (trial eco24, +2.0 ps over setup and hold on the round's
-  extraction) and through sign-off as run r24 (SIGNOFF PASS with no
-  pending row: setup +2.0 ps, hold +5.3 ps at FF, port-register spread
-  41.3 ps). It has not been through a clean checkout.
+  own bar (one `make signoff` from a clean checkout) is not met. Run r26
+  (eb24dd5) ended its `signoff run` SIGNOFF FAIL on slack alone: setup
+  -16.2 ps on 15 endpoints (`u_reorder.read_pending` into a reorder
+  memory's `ce_in`), hold -4.2 ps at SS and -10.9 ps at FF, in both modes
+  (`runs/r26_hold_checks.rst`). Run r21 (701cb99) had ended at -8.3 ps of
+  setup and -3.5 ps of hold at FF. Detailed routing of every net in each
+  ECO round moves long-wire paths by tens of ps, and routing only the
+  changed nets stopped at two million violations with more than 3,000
+  changed nets (`runs/r21_kept_rounds.rst`). `signoff/pending` is empty,
+  since release 1.2's layout passes with no row, so a clean `make signoff`
+  that misses setup or hold ends in SIGNOFF FAIL.
+- Commit 8594765's local routing of rounds with at most 300 changed nets
+  has routed one such round: trial t28's third round, 147 changed nets,
+  1,053 violations after the first pass and none after the fourth. Run
+  r27, a clean checkout of 8594765, counted every net of a cell with any
+  pin change and so routed every net in each round; it was stopped.
+- Commit 38fcfd3's hold checks on the ECO's clock moves have run only as
+  trial t28 on r26's routed database: worst -2.0 ps on one setup endpoint
+  after three rounds, with its fourth round and sign-off not yet read.
+  Until a clean checkout of it passes, the block is not signed off.
 - Memory clocks (review finding F1): each memory is placed by its setup
   paths rather than balanced on its registers, so the reorder memories
   arrive well after their registers at SS by design. The finding's 15 ps
