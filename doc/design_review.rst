@@ -178,4 +178,4 @@ from runs r19 to r21, and F13 from run r26.
      - serious
      - The ECO moved clocks for setup without looking at the hold that each move costs. In run r26 the first round pulled ``u_reorder.out_buf`` in by 40.2 ps (33.0 ps of hold out of it) and the second moved a reorder bank's memory clock two delay steps later; the hold from ``u_reorder.out_buf`` into that memory then read -30.2 ps at SS, with no setup slack for the four delay buffers that it needed, and the later rounds, which met setup, kept it.
      - A launch register is pulled in, and a memory's clock moved in the ECO, only where every pin whose hold the move costs stays repairable: it keeps the 10 ps hold margin after the move, or has the setup slack, the move's gain included, for the delay buffers that the round's hold repair would put at it.
-     - Trial t28 (38fcfd3's ECO on run r26's routed database): u_reorder.out_buf and rx_rebase kept, hold at +2.0 ps or better at SS and FF after rounds 2 and 3, worst setup -2.0 ps after round 3 on the round's extraction; not yet taken to sign-off or through a clean checkout.
+     - Trial t28 (38fcfd3's ECO on run r26's routed database): u_reorder.out_buf and rx_rebase kept, hold at +2.0 ps or better at SS and FF after rounds 2 to 4, and sign-off of its kept fourth round: SIGNOFF PASS with no pending row (setup +5.5 ps, hold +8.6 ps); not yet through a clean checkout.

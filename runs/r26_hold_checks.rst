@@ -194,6 +194,13 @@ the ECO). A clean checkout of 38fcfd3 has not been run. Its rounds:
      - -2.0
      - +4.2 / +8.2
      - -2.0
+   * - 4 (kept)
+     - 0
+     - 3
+     - 12 (routed alone)
+     - +5.5
+     - +10.2 / +8.6
+     - +5.5
 
 With ``u_reorder.out_buf`` kept, its setup paths to the west output port
 registers (``w_rx_data[121]`` and others) stay the worst, at -24.2 ps after
@@ -210,5 +217,33 @@ routes every net again took about 35). Round 3's one failing endpoint
 (-2.0 ps) is a register path inside the transmit CRC
 (``u_tx_stamp.s1_payload[4]`` into ``u_tx_crc.s2_partial[13]``).
 
-Round 4 and the trial's ``make final gds signoff`` were still running
-when this record was written.
+Round 4 changed 12 nets, routed them alone (one violation after the first
+pass, none after the second; the router's whole run took 12.6 minutes) and
+read +5.5 ps over setup and hold with no failing endpoint: hold +10.2 ps
+at SS and +8.6 ps at FF. The stage kept round 4, with no routing
+violation left, in 7,869 s for the four rounds (r26: 10,352 s).
+
+The kept database went through ``make final gds signoff`` in the same
+clone (signoff 1.6d, the project's limits, no pending row), which ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS forth_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +5.5 ps, hold +8.6 ps at its worst mode and corner, port-register
+spread 39.4 ps, clock slew 46.8 ps at TT, IR drop 1.04%, power 153.2 mW
+and 72,120 placed instances (sign-off's figures). ``lock`` reads N/A in a
+clone; in the project's own folder ``signoff run --only lock`` passed 2 of
+2. The own checks passed 6 of 6, and ``make signoff`` exited 0.
+
+.. image:: t28_final.png
+
+The final layout of trial t28.
+
+Trial t28 is not the project's bar: its stages before the ECO are r26's
+databases, linked into a clone of 38fcfd3. Those stages ran the same
+procedures in eb24dd5 and 38fcfd3 (38fcfd3 adds the skew's hold check, off
+outside the ECO, and changes only the ECO otherwise), and two clean
+checkouts have written the same stage figures before (r19 and r21, r21
+and r26), so a clean checkout of 38fcfd3 or of its successor e4f4ed1 is
+expected to build this layout. That has not been run.

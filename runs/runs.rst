@@ -334,12 +334,12 @@ of routing.
      - not counted
    * - t28
      - 38fcfd3's ECO (hold checks on clock moves) on r26's routed database
-     - ECO round 4 running when recorded
-     - -2.0 (round 3's extraction)
-     - -2
-     - +4.2 (SS, round 3's extraction)
+     - GDS, whole sign-off run with no pending row: SIGNOFF PASS (28 passed)
+     - +5.5 (round 4's extraction)
      - 0
-     - 0 (router, round 3)
+     - +8.6 (sign-off)
+     - 0
+     - 0 (router)
      - not read
      - 54,134
      - not counted

@@ -41,10 +41,12 @@ hold at SS into that memory with no setup slack for a delay buffer
 (`runs/r26_hold_checks.rst`). Commit 38fcfd3 makes both moves only where
 every pin whose hold they cost stays repairable. Its ECO on r26's routed
 database (trial t28, in a clone of 38fcfd3 with r26's stage databases)
-read -24.2, -3.7 and -2.0 ps over setup and hold on its first three
-rounds' extractions, with hold at +4.2 ps at SS and +8.2 ps at FF after
-the third; its fourth round and sign-off were running when this was
-written. A clean checkout of 38fcfd3 has not been run. The RTL is frozen
+kept its fourth round (-24.2, -3.7, -2.0 and +5.5 ps over setup and hold
+on the rounds' extractions) and its `make final gds signoff` ended
+**SIGNOFF PASS** with no pending row (28 passed; setup +5.5 ps, hold
++8.6 ps, port-register spread 39.4 ps). That is not the bar, since its
+stages before the ECO are r26's databases; a clean checkout of 38fcfd3
+(or of e4f4ed1, which changes no behaviour) has not been run. The RTL is frozen
 at commit 1010fa8 with the outline of `flow/outline.txt` (the one later RTL change, at 821faeb,
 corrects a simulation assertion and synthesizes to the same netlist). The
 figures in the table come from run r22 unless a column says otherwise.
@@ -172,9 +174,9 @@ Open:
   r27, a clean checkout of 8594765, counted every net of a cell with any
   pin change and so routed every net in each round; it was stopped.
 - Commit 38fcfd3's hold checks on the ECO's clock moves have run only as
-  trial t28 on r26's routed database: worst -2.0 ps on one setup endpoint
-  after three rounds, with its fourth round and sign-off not yet read.
-  Until a clean checkout of it passes, the block is not signed off.
+  trial t28 on r26's routed database, which ended SIGNOFF PASS with no
+  pending row (setup +5.5 ps, hold +8.6 ps). Until a clean checkout of
+  it passes, the block is not signed off by the project's bar.
 - Memory clocks (review finding F1): each memory is placed by its setup
   paths rather than balanced on its registers, so the reorder memories
   arrive well after their registers at SS by design. The finding's 15 ps
