@@ -169,8 +169,9 @@ Open:
   since release 1.2's layout passes with no row, so a clean `make signoff`
   that misses setup or hold ends in SIGNOFF FAIL.
 - Commit 8594765's local routing of rounds with at most 300 changed nets
-  has routed one such round: trial t28's third round, 147 changed nets,
-  1,053 violations after the first pass and none after the fourth. Run
+  has routed two such rounds, both in trial t28: the third (147 changed
+  nets, 1,053 violations after the first pass and none after the fourth)
+  and the fourth (12 nets, none after the second). Run
   r27, a clean checkout of 8594765, counted every net of a cell with any
   pin change and so routed every net in each round; it was stopped.
 - Commit 38fcfd3's hold checks on the ECO's clock moves have run only as
