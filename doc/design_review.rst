@@ -122,7 +122,7 @@ from runs r19 to r21, and F13 from run r26.
      - serious
      - The routed ECO repaired on extracted wires and then routed every net again on fresh global routes, so the timing after it was not the timing it had repaired. In run r08 setup went from -12.1 ps at global route to -128.8 ps after the ECO, through hold buffers judged with no wire on their nets.
      - The ECO works in rounds that route the changed nets globally on the kept guides, route every net again in detail and extract again before the next judgement, and the round with the best worst slack is kept. Detailed routing of only the changed nets stopped at over two million violations with more than 3,000 changed nets (r08's trial, run r23) and routed clean with 80 (a trial on r20's database), so from commit 8594765 only a round that changed at most 300 nets routes those alone, and falls back to routing every net on a violation or an error. Hold is fixed by delay buffers at the endpoint's own pin.
-     - Run r10: the ECO's timing after each round against the extracted timing before it, and the sign-off run on its final layout.
+     - Run r10: the ECO's timing after each round against the extracted timing before it, and the sign-off run on its final layout. Run r29 (clean checkout of 5f295d8): rounds 3 and 4 routed their 147 and 12 changed nets alone with no violation left, and sign-off of the kept round passed.
    * - F3
      - serious
      - Hold was repaired after the clock tree and then not again until the routed ECO, which found 3,043 endpoints within its 15 ps margin in run r08.
@@ -173,9 +173,9 @@ from runs r19 to r21, and F13 from run r26.
      - serious
      - A failing path into a port register can gain only from its launch, since the port register keeps its clock. In every ECO round of run r21 the worst path ran from ``u_replay.rd_bank``, clocked 33 ps after ``e_tx_data[237]``.
      - Each ECO round pulls the launch register of a failing path one tree level in where the paths into it keep 70 ps, never a port register.
-     - Trial eco24 (one round on r21's second-round database) and run r24, its sign-off (SIGNOFF PASS with no pending row, setup +2.0 ps); not yet through a clean checkout.
+     - Trial eco24 (one round on r21's second-round database) and run r24, its sign-off (SIGNOFF PASS with no pending row, setup +2.0 ps); run r29, a clean checkout of 5f295d8, whose first round pulled ``u_replay.rd_bank`` in and whose sign-off passed.
    * - F13
      - serious
      - The ECO moved clocks for setup without looking at the hold that each move costs. In run r26 the first round pulled ``u_reorder.out_buf`` in by 40.2 ps (33.0 ps of hold out of it) and the second moved a reorder bank's memory clock two delay steps later; the hold from ``u_reorder.out_buf`` into that memory then read -30.2 ps at SS, with no setup slack for the four delay buffers that it needed, and the later rounds, which met setup, kept it.
      - A launch register is pulled in, and a memory's clock moved in the ECO, only where every pin whose hold the move costs stays repairable: it keeps the 10 ps hold margin after the move, or has the setup slack, the move's gain included, for the delay buffers that the round's hold repair would put at it.
-     - Trial t28 (38fcfd3's ECO on run r26's routed database): u_reorder.out_buf and rx_rebase kept, hold at +2.0 ps or better at SS and FF after rounds 2 to 4, and sign-off of its kept fourth round: SIGNOFF PASS with no pending row (setup +5.5 ps, hold +8.6 ps); not yet through a clean checkout.
+     - Trial t28 (38fcfd3's ECO on run r26's routed database): ``u_reorder.out_buf`` and ``rx_rebase`` kept, hold at +2.0 ps or better at SS and FF after rounds 2 to 4, and sign-off of its kept fourth round: SIGNOFF PASS with no pending row (setup +5.5 ps, hold +8.6 ps). Run r29, a clean checkout of 5f295d8, repeated those rounds exactly and passed sign-off (setup +5.5 ps, hold +8.6 ps).

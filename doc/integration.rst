@@ -5,16 +5,14 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r22, which
-is release 1.2, unless the text names another run. Run r22 is the layout of
-release 1.1 (run r19) taken through two more ECO rounds, one in run r20 and
-one in run r22, and then through fill, GDS and a full sign-off run. It passes sign-off (SIGNOFF
-PASS with no pending row), but it was built in the working tree from release
-1.1's database rather than from one commit. The worst setup slack is +4.2 ps
-at SS in the functional mode. Hold passes at every corner in both modes, with
-a worst slack of +9.9 ps at SS, +11.0 ps at TT and +7.2 ps at FF. The
-``core_clk`` port registers clock within 41.3 ps of their mean arrival,
-against the 45.45 ps that sign-off allows.
+measured figure on this page comes from the final layout of run r29, which
+is release 1.3, unless the text names another run. Run r29 is one
+``make signoff`` from a clean checkout of commit 5f295d8, and it passes
+sign-off (SIGNOFF PASS with no pending row). The worst setup slack is
++5.5 ps at SS in the functional mode. Hold passes at every corner in both
+modes, with a worst slack of +10.2 ps at SS, +13.1 ps at TT and +8.6 ps at
+FF. The ``core_clk`` port registers clock within 39.4 ps of their mean
+arrival, against the 45.45 ps that sign-off allows.
 
 Building the views
 ------------------
@@ -190,45 +188,45 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 426.3 (357.1 to 543.3)
-     - 487.9 (416.5 to 608.5)
+     - 425.9 (357.4 to 543.1)
+     - 487.2 (416.6 to 608.0)
    * -
      -
      -
      - TT
-     - 311.7 (257.9 to 390.9)
-     - 344.6 (289.9 to 425.2)
+     - 311.4 (258.0 to 390.7)
+     - 344.1 (289.9 to 425.0)
    * -
      -
      -
      - FF
-     - 245.3 (200.2 to 302.7)
-     - 265.0 (220.0 to 322.3)
+     - 244.9 (200.1 to 302.6)
+     - 264.6 (219.9 to 322.1)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 113.8 (106.4 to 126.1)
-     - 154.3 (147.2 to 166.2)
+     - 113.8 (106.4 to 125.8)
+     - 154.3 (147.2 to 165.9)
    * -
      -
      -
      - TT
-     - 81.4 (75.6 to 90.3)
-     - 106.6 (101.0 to 115.1)
+     - 81.3 (75.5 to 90.1)
+     - 106.6 (101.0 to 115.0)
    * -
      -
      -
      - FF
-     - 63.3 (58.4 to 70.2)
-     - 79.9 (75.3 to 86.5)
+     - 63.3 (58.4 to 70.1)
+     - 79.9 (75.2 to 86.4)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-563.6 ps (417.1 to 672.3), against 487.9 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 125.9 to 200.1 ps after its own
+560.6 ps (415.0 to 673.7), against 487.2 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 124.9 to 203.0 ps after its own
 registers. The replay and receive delay memories (``u_replay``,
-``u_rx_delay``) stay closer to theirs, from 91.4 ps before to 18.3 ps after.
+``u_rx_delay``) stay closer to theirs, from 92.6 ps before to 21.0 ps after.
 The block's own timing covers these offsets. The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
@@ -343,110 +341,110 @@ difference, model minus block, at any one port of the group at each corner.
      - FF
    * - ``w_`` inputs
      - setup
-     - 9.6
-     - -3.5
-     - -31.8
-     - -21.7
-     - -19.7
+     - 8.5
+     - -4.5
+     - -29.3
+     - -20.5
+     - -18.9
    * -
      - hold
      - 370.1
-     - 431.1
-     - -96.3
-     - -56.2
-     - -36.5
+     - 430.8
+     - -96.4
+     - -56.5
+     - -36.7
    * - ``w_`` outputs
      - latest
-     - 876.6
-     - 975.4
-     - -99.0
-     - -59.9
-     - -39.7
+     - 878.0
+     - 976.7
+     - -98.6
+     - -59.6
+     - -39.3
    * -
      - earliest
-     - 589.7
-     - 577.0
-     - 31.8
-     - 36.3
-     - 33.7
+     - 590.4
+     - 577.7
+     - 31.3
+     - 35.8
+     - 33.3
    * - ``e_`` inputs
      - setup
-     - -126.3
-     - -135.1
-     - -30.8
-     - -21.7
-     - -16.3
+     - -148.2
+     - -147.5
+     - -32.0
+     - -22.7
+     - -16.8
    * -
      - hold
-     - 376.8
-     - 432.2
-     - -94.2
-     - -56.7
-     - -38.6
+     - 376.9
+     - 430.7
+     - -93.2
+     - -56.0
+     - -38.3
    * - ``e_`` outputs
      - latest
-     - 861.8
-     - 941.6
-     - -79.8
-     - -44.4
-     - -27.4
+     - 851.6
+     - 930.7
+     - -79.1
+     - -43.7
+     - -26.2
    * -
      - earliest
-     - 700.6
-     - 664.7
-     - 48.9
-     - 39.4
-     - 32.2
+     - 695.5
+     - 659.6
+     - 48.8
+     - 38.9
+     - 32.4
    * - ``r_`` inputs
      - setup
-     - 901.5
-     - 926.6
-     - -25.1
-     - -17.8
-     - -14.1
+     - 908.5
+     - 933.9
+     - -25.4
+     - -18.1
+     - -14.4
    * -
      - hold
-     - 52.7
-     - 101.8
-     - -50.5
-     - -31.8
+     - 52.4
+     - 101.2
+     - -50.6
+     - -31.9
      - -21.3
    * - ``r_`` outputs
      - latest
-     - 343.5
+     - 343.4
      - 384.3
-     - -40.9
+     - -40.8
      - -26.2
-     - -17.7
+     - -17.6
    * -
      - earliest
-     - 285.4
-     - 277.3
+     - 285.8
+     - 277.7
      - 12.4
      - 9.5
-     - 8.0
+     - 7.9
    * - ``scan_out``
      - latest
-     - 797.6
-     - 885.8
-     - -88.2
+     - 798.8
+     - 886.7
+     - -87.9
      - -51.6
-     - -35.0
+     - -34.7
    * -
      - earliest
-     - 467.3
-     - 446.1
-     - 32.4
-     - 33.4
-     - 32.3
+     - 467.7
+     - 446.4
+     - 32.5
+     - 33.3
+     - 32.1
 
 The largest difference in every group lies on the optimistic side, and at
-SS it reaches 99.0 ps (the latest ``w_`` outputs). Most of it comes from the
+SS it reaches 98.6 ps (the latest ``w_`` outputs). Most of it comes from the
 5% derates and from the slow edge that the BUFx4 of the constraints gives at
-``core_clk``, which clocks the registers 61.6 ps later at SS. Both are in
+``core_clk``, which clocks the registers 61.3 ps later at SS. Both are in
 the block's own timing and not in the model. In addition, a hold check at
 your receiving registers sees the model's one output figure, which is up to
-48.9 ps later than the block's earliest. Add these differences as margin on
+48.8 ps later than the block's earliest. Add these differences as margin on
 the model's arcs, or time the block flat with its netlist and parasitics.
 ``make views`` writes the full table to ``reports/model_compare.txt``.
 
@@ -476,11 +474,16 @@ findings as its source, and OpenSTA reads each model.
 Open items
 ----------
 
-- Run r22 cannot be rebuilt from the repository alone. Its layout was made
-  in the working tree from release 1.1's database, so no single commit's
-  ``make signoff`` reproduces it.
 - The model's differences to the block's own timing listed above are not
   folded into the model.
-- With the shift constraints, ``check_setup`` reports 10,593 unconstrained
-  endpoints on the final layout of run r22, the same count as on runs r08
-  and r19. Their cause has not been read.
+- With the shift constraints, OpenSTA's ``check_setup`` reports 10,593
+  unconstrained endpoints on the final layout, the same count as on runs
+  r08, r19 and r22. They are the registers behind the 31 clock gates and
+  what those registers launch into. The shift mode holds ``scan_en`` at 1,
+  which holds each gate's test enable (``SE``) high, and OpenSTA then
+  passes no clock edge through the ICG. Of the 5,178 scan inputs among the
+  endpoints, 4,806 belong to registers behind a gate and 372 to ungated
+  registers whose chain neighbour is behind one. The sign-off command's
+  documentation states that it times such registers, and its shift hold
+  check passes, but a flat OpenSTA analysis of the shift mode with these
+  constraints leaves them untimed.

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``forth_fec`` is the final layout of run r29, with the views
+that ``make views`` wrote from it in 23 minutes. Run r29 is one ``make
+signoff`` from a clean checkout of commit 5f295d8 in a new folder with an
+empty ``build/``. **The block is signed off**: the ``signoff run`` of
+``make signoff`` ended SIGNOFF PASS with 28 checks passing and no pending
+row, and the own checks passed 6 of 6. ``signoff run --record`` on the
+same layout wrote r29's figures to ``runs/signoff.csv`` and ended SIGNOFF
+PASS with 27 checks passing, since its ``record`` check reads N/A while it
+writes. The release commit's flow is 5f295d8's, and only documents and
+``runs/`` differ.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout is rebuilt by one commit's ``make signoff``, not made in the
+  working tree from an earlier release's database.
+- Each ECO round pulls the late launch register of a failing path one tree
+  level in, as in the flow of release 1.2, but only where every pin whose
+  hold the move costs stays repairable. The memory clock skew in the ECO
+  follows the same rule (review finding F13).
+- An ECO round that changes at most 300 nets routes only those again in
+  detail, and routes every net again on a violation or an error.
+
+Figures of run r29
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r29
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4; the bench passes on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - +5.5 ps
+   * - Hold, func and shift
+     - slack at least 0
+     - +10.2 ps at SS, +13.1 ps at TT, +8.6 ps at FF
+   * - Output budgets
+     - slack at least 0
+     - +21.6 ps at SS
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - 39.4 ps at SS
+   * - Clock slew at TT
+     - at most 60 ps
+     - 46.8 ps
+   * - Data slew
+     - at most 320 ps
+     - pass (worst 287.3 ps at SS)
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.04%
+   * - Routing rules, DRC (sampled windows), LVS
+     - clean
+     - pass
+   * - Die area
+     - at most 69,711 um2
+     - 69,710 um2
+   * - Power, from the workload's activity
+     - none
+     - 153.2 mW, of which 109.9 mW in the memories (an estimate, from their typical-only views and the limits' macro figures)
+   * - SLVT share
+     - at most 35% of instances
+     - 4.6%
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- DRC is judged on the windows that the command samples, and the memories'
+  timing and power come from their typical-only views.
+- The memories' clocks are set by their setup paths, so review finding F1's
+  15 ps tolerance against a fixed offset is not met and is no longer the
+  measure.
+
 Release 1.2
 -----------
 

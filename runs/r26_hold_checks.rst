@@ -236,9 +236,10 @@ and 72,120 placed instances (sign-off's figures). ``lock`` reads N/A in a
 clone; in the project's own folder ``signoff run --only lock`` passed 2 of
 2. The own checks passed 6 of 6, and ``make signoff`` exited 0.
 
-.. image:: t28_final.png
+.. image:: r29_final.png
 
-The final layout of trial t28.
+The final layout of trial t28. Run r29's final database is byte-identical
+to it, so the picture serves both records.
 
 Trial t28 is not the project's bar: its stages before the ECO are r26's
 databases, linked into a clone of 38fcfd3. Those stages ran the same
@@ -246,4 +247,5 @@ procedures in eb24dd5 and 38fcfd3 (38fcfd3 adds the skew's hold check, off
 outside the ECO, and changes only the ECO otherwise), and two clean
 checkouts have written the same stage figures before (r19 and r21, r21
 and r26), so a clean checkout of 38fcfd3 or of its successor e4f4ed1 is
-expected to build this layout. That has not been run.
+expected to build this layout. Run r29, a clean checkout of 5f295d8, later
+built it (``r29_clean_signoff.rst``).

@@ -343,6 +343,17 @@ of routing.
      - not read
      - 54,134
      - not counted
+   * - r29
+     - clean checkout of 5f295d8
+     - GDS, whole sign-off run with no pending row: SIGNOFF PASS (28 passed)
+     - +5.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,864
+     - 54,134
+     - 72,120 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -389,3 +400,5 @@ Records
 - ``r26_hold_checks.rst``: run r26, a clean checkout with the launch
   pull-in; run r27, local routing of small rounds (stopped); trial t28,
   hold checks on the ECO's clock moves.
+- ``r29_clean_signoff.rst``: run r29, a clean checkout of 5f295d8 through
+  ``make signoff``, the layout of release 1.3.
