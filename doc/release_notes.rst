@@ -12,8 +12,9 @@ empty ``build/``. **The block is signed off**: the ``signoff run`` of
 row, and the own checks passed 6 of 6. ``signoff run --record`` on the
 same layout wrote r29's figures to ``runs/signoff.csv`` and ended SIGNOFF
 PASS with 27 checks passing, since its ``record`` check reads N/A while it
-writes. The release commit's flow is 5f295d8's, and only documents and
-``runs/`` differ.
+writes. ``signoff run --release`` on the same layout, with those figures
+recorded, ended SIGNOFF PASS with 28. The release commit's flow is
+5f295d8's, and only documents and ``runs/`` differ.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,6 +139,12 @@ through all 9 chains in 324 s), and ``make signoff`` exited 0 after
      - 6 of 6
      - 6 of 6
 
+After the run, ``signoff run --record`` on the same layout wrote r29's
+figures to ``runs/signoff.csv`` (SIGNOFF PASS, 27 passed, ``record`` N/A
+while it writes), and ``signoff run --release`` with them recorded ended
+SIGNOFF PASS with 28 passed. ``make views`` took 1,408 s, and its reports
+and its progress lines, times aside, equal those of trial t28's views.
+
 .. image:: r29_final.png
 
 The final layout of run r29 (macros dark, flops blue, logic grey, buffers

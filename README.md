@@ -94,7 +94,10 @@ otherwise:
 - Sign-off: one `make signoff` from a clean checkout ended SIGNOFF PASS
   with 28 checks passing and no pending row, and the own checks passed
   6 of 6. `signoff run --only lock` in the project's folder at that commit
-  passed, and `signoff run --record` on the same layout wrote its figures to `runs/signoff.csv` and ended SIGNOFF PASS with 27 checks passing (the `record` check reads N/A while it writes).
+  passed. `signoff run --record` on the same layout wrote its figures to
+  `runs/signoff.csv` and ended SIGNOFF PASS with 27 checks passing (the
+  `record` check reads N/A while it writes), and `signoff run --release`
+  on it, with those figures recorded, ended SIGNOFF PASS with 28.
 - The RTL of every unit with its 18 macros, frozen at commit 1010fa8. The
   bench's twelve runs pass on the RTL and on both netlists, coverage is in
   CI, and the mutants are caught above the bars with two survivors that
