@@ -308,7 +308,8 @@ The block grants credits with ``w_crd_valid`` and ``w_crd_flits``. After
 eight cycles, or 128 if the far end announced more, since the replay buffer
 holds 128 flits. After that, each ACK from the far end that releases ``k`` flits
 from the replay buffer grants ``k``. Flits outstanding at the far end therefore
-never exceed its reorder depth.
+never exceed its reorder depth. A far end that announces a depth of 0 brings
+the link up with no grant. A working far end announces 1 to 255.
 
 When ``w_link_up`` falls every credit that you hold is void. Set your count to
 zero. ``w_tx_ready`` is low from the next flit boundary until ``w_link_up``
@@ -375,7 +376,8 @@ transmit pipeline. Otherwise the retried flit takes the next slot freed at
 
 The receive bound holds for flits that are cut through. After a gap the drain
 delivers stored flits at line rate, and cut-through resumes once the reorder
-buffer is empty.
+buffer is empty. Whether a flit that arrives as a drain ends is cut through or
+stored is free. It is delivered in order either way.
 
 Link rules
 ----------
@@ -449,12 +451,14 @@ ACK and NAK
 A control flit carries an ACK, ``expected - 1``, and optionally one NAK. The
 receiver sends:
 
-* an ACK after every ``ACK_COALESCE`` flits delivered good (16 after reset),
-  and when flits have been delivered and not acknowledged for ``ACK_TIMER``
-  cycles (256 after reset) counted from the oldest unacknowledged delivery,
-  and soon after a duplicate;
-* a NAK of the range from ``expected`` up to an ahead flit that passed its CRC,
-  once for each range, so a gap is reported once;
+* an ACK once ``ACK_COALESCE`` flits delivered good (16 after reset) wait
+  unacknowledged, counted since the last control flit sent, and when flits have
+  been delivered and not acknowledged for ``ACK_TIMER`` cycles (256 after reset)
+  counted from the oldest unacknowledged delivery, and soon after a duplicate;
+* a NAK of the flits missing between the newest flit stored or delivered good
+  (or ``expected``) and an ahead flit that passed its CRC, so each gap is
+  reported once. A good flit that the reorder buffer dropped at header decode
+  counts as missing;
 * a NAK of one flit for an expected flit whose CRC failed;
 * a go-back-N NAK (``goback`` set, field2 = ``expected``) for a beyond flit,
   once for each value of ``expected``.
@@ -474,8 +478,9 @@ The transmitter handles a received control flit in this order:
    the outstanding range, and flits released by the same flit's ACK, are not
    marked.
 
-Marked flits are resent oldest first. A flit whose last replay row has not
-been written yet is resent once it has.
+Marked flits are resent oldest first. A resend already offered for the next
+slot goes first, even when a NAK then marks an older flit. A flit whose last
+replay row has not been written yet is resent once it has.
 
 Replay timer
 ~~~~~~~~~~~~
@@ -513,22 +518,32 @@ itself still requesting.
    * - Event
      - Action
    * - Core reset ends
-     - Start requesting: send a request every ``INIT_INTERVAL`` cycles (64 after reset).
+     - Start requesting: send a request at once and then at each tick of the initialization timer.
    * - Request received
-     - Set ``expected`` from it, note its depth and epoch, empty the replay and reorder buffers, and start answering: answer it in the next free slot, then every ``INIT_INTERVAL`` cycles until a confirmation arrives. A confirmation that is due is dropped unless it already waits for the next slot at ``e_tx``. The far end answers until it is confirmed, so a later answer is confirmed instead.
+     - Set ``expected`` from it, note its depth and epoch, empty the replay and reorder buffers, and start answering: answer it in the next free slot, then at each tick until a confirmation arrives. A confirmation that is due is dropped unless it already waits for the next slot at ``e_tx``. The far end answers until it is confirmed, so a later answer is confirmed instead.
    * - Answer received
-     - While requesting, and only if its field3 equals the own epoch: set ``expected`` from it, note its depth and stop requesting. If its ``goback`` is set and the block is not answering yet, also start answering, but send no answer until a request arrives. If it is answering already, it goes on answering. While answering and no longer requesting, set ``expected`` from any answer and note its depth, whatever its field3. Send one confirmation, unless requesting and the epoch differs, in which case the answer is ignored.
+     - While requesting, and only if its field3 equals the own epoch: set ``expected`` from it, note its depth and stop requesting. If its ``goback`` is set and the block is not answering yet, also start answering, but send no answer until a request arrives. If it is answering already, it goes on answering. While answering and no longer requesting, set ``expected`` from any answer and note its depth, whatever its field3. Send a confirmation, unless requesting and the epoch differs, in which case the answer is ignored. One confirmation serves every answer accepted before its slot is granted.
    * - Confirmation received
      - Stop answering.
 
+One initialization timer runs while the block is requesting or answering,
+silently too, and ticks every ``INIT_INTERVAL`` cycles. A tick that finds a
+request or answer still waiting adds none. When an answer and a request are
+due together, the answer goes first and the request takes the next slot.
+
 ``w_link_up`` is high when the block is neither requesting nor answering. While
-it is low, received data and control flits are dropped and no data flit is
-sent. An answer that arrives while the link is up is confirmed again and
-changes nothing else, so a lost confirmation is repaired by the next answer.
-An end sends answers only while its link is down, when its ``next_seq`` cannot
-change, so an answer taken while answering repeats the values already set.
-The confirmation follows the sender's last request on the fiber, so a request
-that arrives after a confirmation is always a new reset of the far end. When
+it is low, received data and control flits are dropped and no data flit is sent.
+A flit whose slot at ``e_tx`` was granted by the cycle in which the link state
+changes still leaves whole, its first beat up to 12 cycles after ``w_link_up``
+changes. A request or answer can therefore follow a rise of ``w_link_up``, and a
+data flit or resend can follow a fall. The far end confirms or drops such a flit
+as these rules give, and a data flit among them is not kept for retry. An answer
+that arrives while the link is up is confirmed again and changes nothing else,
+so a lost confirmation is repaired by the next answer. An end grants answers a
+slot only while its link is down, when its ``next_seq`` cannot change, so an
+answer taken while answering repeats the values already set. The confirmation
+follows the sender's last request on the fiber, so a request that arrives after
+a confirmation is always a new reset of the far end. When
 both ends reset together, each requests and answers, and the link comes up
 when both have been confirmed.
 
@@ -557,9 +572,10 @@ other flit starts at ``w_rx`` until the link is up again.
 Registers
 ---------
 
-Registers are 16 bits, read and written over the ring. Counters count up,
-wrap at 65536 and are cleared by core reset. Writes to read-only registers
-are acknowledged and ignored.
+Registers are 16 bits, read and written over the ring. Counters count up, wrap
+at 65536 and are cleared by core reset. Core reset restores every register to
+its reset value. Ring reset changes none. Writes to read-only registers are
+acknowledged and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -583,12 +599,12 @@ are acknowledged and ignored.
      - ``ACK_COALESCE``
      - RW
      - 16
-     - Flits delivered per ACK, 1 to 63 (bits 5:0).
+     - Flits delivered per ACK, 1 to 63.
    * - 0x03
      - ``ACK_TIMER``
      - RW
      - 256
-     - Cycles before unacknowledged deliveries force an ACK, 16 to 4095 (bits 11:0).
+     - Cycles before unacknowledged deliveries force an ACK, 16 to 4095.
    * - 0x04
      - ``REPLAY_TIMER``
      - RW
@@ -598,7 +614,7 @@ are acknowledged and ignored.
      - ``INIT_INTERVAL``
      - RW
      - 64
-     - Cycles between repeated requests or answers, 16 to 4095 (bits 11:0).
+     - Cycles between ticks of the initialization timer, 16 to 4095.
    * - 0x10
      - ``CNT_CORRECTED``
      - RO
@@ -623,7 +639,7 @@ are acknowledged and ignored.
      - ``CNT_NAK_RECEIVED``
      - RO
      - 0
-     - NAKs received.
+     - NAKs accepted while the link is up, whether or not they mark a flit.
    * - 0x15
      - ``CNT_RETRIED``
      - RO
@@ -633,16 +649,16 @@ are acknowledged and ignored.
      - ``CNT_GOBACK``
      - RO
      - 0
-     - Go-back-N events, by NAK or by the replay timer.
+     - Go-back-N NAKs so accepted, and replay timer expiries.
    * - 0x17
      - ``CNT_LINK_INIT``
      - RO
      - 0
      - Link initializations completed.
 
-Only the bits listed are stored, and the others read 0. A value outside the
-range given is stored as written and the block uses the nearest value in
-range. Reads of an unlisted index return 0.
+A read-write register holds all 16 bits as written and reads them back, and
+the block uses the nearest value in range (0x0040 in ``ACK_COALESCE`` acts as
+63). ``STATUS`` bits not listed read 0. Reads of an unlisted index return 0.
 
 Register ring
 -------------
@@ -670,7 +686,7 @@ header and a data word.
      - Message
      - Data word
    * - 0x1
-     - ``ENUM``: the node takes the address field as its own and forwards the message with the address plus one.
+     - ``ENUM``: the node takes the address field as its own and forwards the message with the address plus one, modulo 64.
      - 0
    * - 0x2
      - ``READ`` request
@@ -688,22 +704,23 @@ header and a data word.
      - ``NOT_READY`` response: the core is in reset and nothing was done
      - 0
    * - 0x7
-     - ``BUSY`` response: an access to this node is still in progress and nothing was done
+     - ``BUSY`` response: an access to this node is still in progress (until its response header is on ``r_out``) and nothing was done
      - 0
 
 A node forwards every message that is not a request to its own address,
 unchanged, two ring cycles later. After ring reset it has no address and
 forwards requests until an ``ENUM`` reaches it. A request to its own address is
 taken off the ring and answered with a response that carries the same address
-and index. The response is sent as soon as the access is done and the ring
+and index. The node holds one ``BUSY`` response. A request refused while
+another ``BUSY`` waits for the ring output replaces it, and only the later one
+is answered. The response is sent as soon as the access is done and the ring
 output is free, so responses can come back out of order between nodes. Keep
 one access at a time in flight to each node.
 
 A core register access crosses to ``core_clk`` by a four-phase handshake and
 takes about six ring cycles. Counters are read from a snapshot taken in the
 core cycle in which the request arrives there, so the snapshot holds every
-update of the cycles before it and none after. An update in the same cycle as
-a write to the same register loses to the write.
+update of the cycles before it and none after.
 
 Resets
 ------
@@ -731,9 +748,11 @@ While ``core_rst_n`` is in effect, ``w_tx_ready``, ``e_tx_valid``,
 short and dropped by its receiver. Beats accepted at ``w_tx`` before the stop
 are lost with the host's credits. The ring node answers accesses to core
 registers with ``NOT_READY`` and still forwards messages and answers ``ID``.
-The ports start again 4 ``core_clk`` cycles after the pin rises, and the link
-initializes. Core register accesses can still be answered ``NOT_READY`` for up
-to 3 ``ring_clk`` cycles after the pin rises.
+``w_tx`` and ``e_rx`` are sampled again from the fourth ``core_clk`` rising
+edge after the pin rises, and the link initializes. A core register request
+whose header reaches ``r_in`` at the fourth ``ring_clk`` rising edge after the
+pin rises, or later, is performed. An earlier one can be answered
+``NOT_READY``.
 
 While ``ring_rst_n`` is in effect, ``r_out_valid`` is low and ``r_in`` is
 ignored. The node forgets its address and any access in progress. A core
@@ -771,3 +790,5 @@ Order where requests meet
      - Retried first, then control, then new, except that a control flit that has waited behind one retried flit goes before the next.
    * - Request received while requesting
      - Both ends re-base and answer. Each stops requesting on the first answer.
+   * - NAK or timer mark of a flit whose resend is under way
+     - The flit may or may not be sent once more. The far end drops a second copy as a duplicate.
