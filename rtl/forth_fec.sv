@@ -293,6 +293,7 @@ module forth_fec #(
   logic [2:0]      chk_beat;
   logic            chk_pass;
   logic [255:0]    chk_data;
+  logic            rx_stored;
 
   rx_syndrome u_rx_syndrome (
     .clk(core_clk),
@@ -371,6 +372,7 @@ module forth_fec #(
     .rx_link_up(rx_link_up),
     .rx_rebase(rx_rebase),
     .rx_rebase_seq(rx_rebase_seq),
+    .rx_stored(rx_stored),
     .hdr_store(hdr_store),
     .hdr_seq(hdr_seq),
     .chk_valid(chk_valid),
@@ -410,6 +412,7 @@ module forth_fec #(
     .rx_expected(rx_expected),
     .rx_head(rx_head),
     .rx_deliver(rx_deliver),
+    .rx_stored(rx_stored),
     .w_rx_valid(w_rx_valid),
     .w_rx_sof(w_rx_sof),
     .w_rx_eof(w_rx_eof),

@@ -21,6 +21,7 @@ module reorder #(
   output logic [9:0]   rx_expected,
   output logic [9:0]   rx_head,
   output logic         rx_deliver,
+  output logic         rx_stored,
 
   output logic         w_rx_valid,
   output logic         w_rx_sof,
@@ -126,6 +127,8 @@ module reorder #(
       cur_seq <= dec_seq[2];
     end
   end
+
+  assign rx_stored = cur_store;
 
   // Row staging and write
 

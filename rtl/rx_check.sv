@@ -23,6 +23,7 @@ module rx_check
   input  logic         rx_link_up,
   input  logic         rx_rebase,
   input  logic [9:0]   rx_rebase_seq,
+  input  logic         rx_stored,
 
   output logic         hdr_store,
   output logic [9:0]   hdr_seq,
@@ -122,13 +123,15 @@ module rx_check
   logic       hdr_stale;
   header_t    hdr_fields;
 
+  // Check flits of every type, so that idle flits, unknown types and damaged
+  // type fields reach the uncorrectable count too.
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_valid <= 1'b0;
       hdr_store <= 1'b0;
       ev_corrected <= 2'd0;
     end else begin
-      hdr_valid <= loc_valid && (is_data || is_ctrl);
+      hdr_valid <= loc_valid;
       hdr_store <= loc_valid && is_data && rx_link_up && (class_expected || class_ahead) && !rx_rebase;
       ev_corrected <= loc_valid ? loc_count : 2'd0;
     end
@@ -314,16 +317,19 @@ module rx_check
   logic       goback_armed;
   logic [9:0] goback_seq;
 
+  // A good flit that the reorder buffer dropped at header decode counts as
+  // missing, so it neither raises the limit nor sends a NAK. The next stored
+  // ahead flit reports the gap with it.
   assign verdict = s16_keep && chk_beat == 3'd7;
   assign live = verdict && rec_live && !rec_stale && !rx_rebase;
   assign seq_dist = rec_fields.seq - rx_expected;
   assign limit_raw = nak_limit - rx_expected;
   assign limit_dist = limit_raw <= 10'(REORDER_DEPTH) ? limit_raw : 10'd0;
   assign in_window = seq_dist < 10'(REORDER_DEPTH);
-  assign range_nak = live && rec_ahead && chk_pass && in_window && seq_dist > limit_dist;
+  assign range_nak = live && rx_stored && rec_ahead && chk_pass && in_window && seq_dist > limit_dist;
   assign single_nak = live && rec_expected && !chk_pass;
   assign goback_nak = live && rec_beyond && chk_pass && goback_armed;
-  assign raise_limit = live && (rec_expected || rec_ahead) && chk_pass && in_window && seq_dist >= limit_dist;
+  assign raise_limit = live && rx_stored && (rec_expected || rec_ahead) && chk_pass && in_window && seq_dist >= limit_dist;
 
   // A beyond flit is usually followed by more of them, so one go-back-N
   // request is made for each value of expected.
