@@ -18,7 +18,8 @@ package flit_far_end_pkg;
     F_HEADER_SEQ,
     F_HEADER_SEQ_UNCORRECTABLE,
     F_REPLACE,
-    F_SYMBOL_AT
+    F_SYMBOL_AT,
+    F_UNCORRECTABLE_PAYLOAD
   } fault_t;
 
   typedef struct {
@@ -197,6 +198,7 @@ package flit_far_end_pkg;
         end
         F_SYMBOL_AT: flit[8 * param +: 8] ^= nonzero();
         F_UNCORRECTABLE: flit = two_errors(flit, 256, 256);
+        F_UNCORRECTABLE_PAYLOAD: flit = two_errors(flit, HDR_BYTE, 255);
         F_CRC: begin
           k = rnd(HDR_BYTE);
           flit[8 * k +: 8] ^= nonzero();
@@ -242,6 +244,7 @@ package flit_far_end_pkg;
     int hole_before [int];
     int defer_seq = -1;
     int deferred_seq = -1;
+    int repeat_seq = -1;
     bit hold_ack;
     flit_t extra [$];
     flit_t behind_request [$];
@@ -689,6 +692,11 @@ package flit_far_end_pkg;
           defer_seq = -1;
           deferred_seq = current_seq;
           current = new_flit();
+        end
+        if (current_seq == repeat_seq) begin
+          // mark it again, so its retry takes the next slot
+          repeat_seq = -1;
+          deferred_seq = current_seq;
         end
       end else begin
         return 0;

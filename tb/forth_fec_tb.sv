@@ -227,6 +227,19 @@ module forth_fec_tb;
   bit watch_corrected;
   int corrected_open [int];
   int corrected_total = 0;
+  int erx_good_cycle [1024];
+  int erx_first_valid = -1;
+  int wrx_good_cycle [1024];
+
+  // Retry marks seen from the ports
+  bit watch_marks;
+  int marked_since [int];
+  int mark_accept [$];
+  int mark_first [$];
+  int mark_count [$];
+  int nak_accept_cycle [$];
+  int mark_hits = 0;
+  string mark_hit_text;
 
   // far-end delivery check
   int f_last = -1;
@@ -448,6 +461,7 @@ module forth_fec_tb;
     end
     w_last = index;
     w_last_seq = h.seq;
+    if (wrx_good_cycle[h.seq] < 0) wrx_good_cycle[h.seq] = cycle;
     w_last_start = wrx_time[0];
     if (wrx_time[0] > w_epoch_cycle) w_epoch = 0;
     w_good++;
@@ -512,6 +526,7 @@ module forth_fec_tb;
           for (int b = 0; b < 8; b++)
             if (etx_time[b] - host_accept[index] - b > tx_latency_max)
               tx_latency_max = etx_time[b] - host_accept[index] - b;
+          if (watch_marks) check_marks(index, h.seq);
           etx_by_seq[h.seq] = etx_flit;
           etx_last_new = index;
           if (etx_time[0] > etx_epoch_cycle) etx_epoch = 0;
@@ -519,6 +534,7 @@ module forth_fec_tb;
         end else begin
           if (!etx_by_seq.exists(h.seq) || etx_by_seq[h.seq] != etx_flit)
             fail($sformatf("resent flit seq %0d differs from its first copy", h.seq));
+          if (marked_since.exists(h.seq)) marked_since.delete(h.seq);
           etx_resent++;
           etx_resent_run++;
           if (etx_resent_run > etx_resent_run_max) etx_resent_run_max = etx_resent_run;
@@ -572,6 +588,7 @@ module forth_fec_tb;
       sof = (cycle == override_cycle);
       data = get_beat(override_flit, cycle - override_cycle);
     end
+    if (valid && erx_first_valid < 0) erx_first_valid = cycle;
     e_rx_valid = valid;
     e_rx_sof = sof;
     e_rx_data = valid ? data : {8{32'(rnd(1 << 30))}};
@@ -601,6 +618,7 @@ module forth_fec_tb;
     if (!d.crc_good && h.ftype == T_DATA) mon_crc_fail++;
     if (h.ftype == T_DATA)
       for (int b = 0; b < 8; b++) erx_time[h.seq][b] = erx_beat_time[b];
+    if (h.ftype == T_DATA && d.crc_good && erx_good_cycle[h.seq] < 0) erx_good_cycle[h.seq] = cycle;
 
     // A correctable flit must get through on its first transmission
     if (watch_corrected && h.ftype == T_DATA) begin
@@ -617,6 +635,12 @@ module forth_fec_tb;
     if (d.crc_good && h.ftype == T_CTRL && (h.field3 > 0 || h.goback)) begin
       mon_naks++;
       accept_queue.push_back(cycle + CHECK_DEPTH);
+      if (watch_marks && !h.goback) begin
+        mark_accept.push_back(cycle + CHECK_DEPTH);
+        mark_first.push_back(h.field2);
+        mark_count.push_back(h.field3);
+        nak_accept_cycle.push_back(cycle + CHECK_DEPTH);
+      end
       if (probe_armed) begin
         probe_armed = 0;
         probe_accept = cycle + CHECK_DEPTH;
@@ -634,6 +658,33 @@ module forth_fec_tb;
     end
     if (cycle == probe_accept)
       probe_idle_ok = !etx_active && host_last_accept < cycle - 10 && etx_last_valid < cycle - 1;
+  endtask
+
+  // Mark the NAKed flits in the cycle the NAK is accepted
+  task automatic watch_mark_queue();
+    int s;
+    while (mark_accept.size() > 0 && mark_accept[0] <= cycle) begin
+      for (int i = 0; i < mark_count[0]; i++) begin
+        s = (mark_first[0] + i) & 1023;
+        if (!marked_since.exists(s)) marked_since[s] = mark_accept[0];
+      end
+      void'(mark_accept.pop_front());
+      void'(mark_first.pop_front());
+      void'(mark_count.pop_front());
+    end
+  endtask
+
+  // A new flit taken at w_tx well after a mark must follow every marked flit
+  task automatic check_marks(int index, int seq);
+    foreach (marked_since[s]) begin
+      if (marked_since[s] + 16 < host_accept[index]) begin
+        if (mark_hits == 0)
+          mark_hit_text = $sformatf("new flit seq %0d, taken at w_tx in cycle %0d, left e_tx in cycle %0d while seq %0d waited, marked in cycle %0d",
+                                    seq, host_accept[index], etx_time[0], s, marked_since[s]);
+        mark_hits++;
+        return;
+      end
+    end
   endtask
 
   // Flits delivered at the far end
@@ -676,6 +727,7 @@ module forth_fec_tb;
       drive_e_rx();
       drive_host();
       watch_accepts();
+      watch_mark_queue();
       watch_far_delivery();
     end
   end
@@ -1088,7 +1140,108 @@ module forth_fec_tb;
     expect_counters(count_start, count_end, mon_symbols - m_symbols, mon_uncorrectable - m_uncorrectable,
                     mon_crc_fail - m_crc, fe.naks_received - f_naks, mon_naks - m_naks,
                     etx_resent - resent);
+
+    uncorrectable_types();
+    for (int gap = 0; gap < 3; gap++) copy_behind_failed(gap);
     drain_and_check();
+  endtask
+
+  // CNT_UNCORRECTABLE for one uncorrectable flit of every header type
+  task automatic uncorrectable_types();
+    int previous, value, seq;
+    string missed = "";
+    flit_t flit, damaged;
+    decoded_t d;
+    note("uncorrectable payload codeword in a flit of each header type, then one with its type field hit");
+    fe.source_hold = 1;
+    wait_cycles(600);
+    ring_read(R_CNT_UNCORRECTABLE, previous);
+    for (int t = 0; t <= 16; t++) begin
+      seq = (fe.next_seq - 5) & 1023;
+      if (t == T_DATA || t == 16) flit = fe.replay[seq % 128];
+      else flit = make_flit('0, make_header(t, seq, DEPTH));
+
+      // Hit the type field and one payload byte of its codeword with the same value
+      if (t == 16) begin
+        damaged = flit;
+        damaged[8 * HDR_BYTE +: 8] ^= 8'h08;
+        damaged[8 * 2 +: 8] ^= 8'h08;
+      end else begin
+        do damaged = fiber::two_errors(flit, HDR_BYTE, 255);
+        while (decode(damaged).crc_good);
+      end
+      d = decode(damaged);
+      if (!d.uncorrectable || d.crc_good) fail("bench built a flit that is not uncorrectable");
+      fe.extra.push_back(damaged);
+      wait_cycles(fiber_cycles + 80);
+      ring_read(R_CNT_UNCORRECTABLE, value);
+      note($sformatf("type %0d as received: CNT_UNCORRECTABLE moved by %0d", get_header(damaged).ftype,
+                     (value - previous) & 'hFFFF));
+      if (((value - previous) & 'hFFFF) != 1) begin
+        missed = {missed, $sformatf(" %0d", get_header(damaged).ftype)};
+        if (t == 16) missed = {missed, " (type field hit)"};
+      end
+      previous = value;
+    end
+    if (missed != "") fail($sformatf("CNT_UNCORRECTABLE did not move by one for the uncorrectable flits of type%s", missed));
+    fe.source_hold = 0;
+  endtask
+
+  // A failed copy of an ahead flit with an intact copy right behind it
+  // Flit s is lost, s+1 comes twice with the first copy uncorrectable, and s+2 follows.
+  // The far end's replay timer is set long, so only the block's NAKs bring s+1 and s+2 in time.
+  task automatic copy_behind_failed(int gap);
+    int s, index, naks, resent, late;
+    int bound = 2 * fiber_cycles + 100;
+    string text = "";
+    note($sformatf("flit s lost, s+1 failed then intact %0d cycles behind, then s+2", gap));
+    host_enable = 0;
+    fe.source_hold = 1;
+    wait_cycles(1500);
+    s = fe.next_seq;
+    index = fe.source_index;
+    for (int i = 0; i < 3; i++) begin
+      erx_good_cycle[(s + i) & 1023] = -1;
+      wrx_good_cycle[(s + i) & 1023] = -1;
+    end
+    f2d.add_rule(T_DATA, s, 1, 1, F_LOST);
+    f2d.add_rule(T_DATA, (s + 1) & 1023, 1, 1, F_UNCORRECTABLE_PAYLOAD);
+    fe.repeat_seq = (s + 1) & 1023;
+    fe.gap_after[(s + 1) & 1023] = gap;
+    naks = fe.control_seen.size();
+    fe.replay_timer = 8000;
+    fe.source_budget = 3;
+    fe.source_hold = 0;
+    for (int i = 0; i < 5000 && w_last < index + 2; i++) begin
+      if (erx_good_cycle[s] >= 0 && cycle > erx_good_cycle[s] + bound + 50) break;
+      wait_cycles(1);
+    end
+    for (int i = naks; i < fe.control_seen.size(); i++)
+      if (fe.control_seen[i].field3 > 0 || fe.control_seen[i].goback)
+        text = {text, $sformatf(" %0d for %0d", fe.control_seen[i].field2, fe.control_seen[i].field3)};
+    if (f2d.rules_left() > 0) fail("faults on the copies never applied");
+
+    // Both flits must follow the resent one within a round trip
+    resent = erx_good_cycle[s];
+    late = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (wrx_good_cycle[(s + i) & 1023] < 0) late = 1 << 20;
+      else if (wrx_good_cycle[(s + i) & 1023] - resent > late) late = wrx_good_cycle[(s + i) & 1023] - resent;
+    end
+    note($sformatf("seq %0d resent at e_rx in cycle %0d, NAKs%s, seq %0d and %0d at w_rx in cycles %0d and %0d",
+                   s, resent, text == "" ? " none" : text, (s + 1) & 1023, (s + 2) & 1023,
+                   wrx_good_cycle[(s + 1) & 1023], wrx_good_cycle[(s + 2) & 1023]));
+    if (resent < 0) fail($sformatf("lost flit seq %0d never resent", s));
+    else if (late > bound)
+      fail($sformatf("seq %0d and %0d not both at w_rx %0d cycles after the resent seq %0d arrived in cycle %0d (gap %0d)",
+                     (s + 1) & 1023, (s + 2) & 1023, bound, s, resent, gap));
+
+    // Let the far end's timer repair what is still missing
+    fe.replay_timer = 1024;
+    for (int i = 0; i < 3000 && w_last < index + 2; i++) wait_cycles(1);
+    fe.source_budget = -1;
+    host_enable = 1;
+    wait_cycles(1000);
   endtask
 
   // Gaps between flits, cut flits and flits the host must never see
@@ -1304,8 +1457,68 @@ module forth_fec_tb;
     note($sformatf("NAKs accepted per w_tx beat 0 to 7 and idle:%s", hits));
     for (int b = 0; b < 8; b++)
       if (offset_hits[b] == 0) fail($sformatf("no NAK accepted during w_tx beat %0d", b));
+    nak_during_resends();
     window_rules();
     drain_and_check();
+  endtask
+
+  // A second NAK while the first one's flits are resent, with w_tx saturated
+  // The far end holds its ACKs meanwhile, so every flit of both ranges stays outstanding.
+  task automatic nak_during_resends();
+    int first, mark, accept1, accept2, early, hit_offsets, under_way, starved;
+    string hit_text = "";
+    note("second NAK of 10 flits, 2 before the first, at offsets 8 to 82 while the first one's flits are resent");
+    fe.source_hold = 1;
+    wait_cycles(1000);
+    watch_marks = 1;
+    hit_offsets = 0;
+    under_way = 0;
+    starved = 0;
+    for (int offset = 8; offset < 83; offset++) begin
+      while (fe.current_active || fe.control_ready()) wait_cycles(1);
+      fe.hold_ack = 1;
+      marked_since.delete();
+      mark_hits = 0;
+      mark = nak_accept_cycle.size();
+      first = (fe.last_ack_sent + 3) & 1023;
+      fe.extra.push_back(make_flit('0, make_header(T_CTRL, fe.last_ack_sent, first, 10)));
+      wait_cycles(offset);
+      fe.extra.push_back(make_flit('0, make_header(T_CTRL, fe.last_ack_sent, first - 2, 10)));
+      for (int i = 0; i < 2000 && nak_accept_cycle.size() < mark + 2; i++) wait_cycles(1);
+      if (nak_accept_cycle.size() < mark + 2) begin
+        fail("the two NAKs were not both accepted");
+        break;
+      end
+      accept1 = nak_accept_cycle[mark];
+      accept2 = nak_accept_cycle[mark + 1];
+
+      // Count the first NAK's resends before the second one
+      early = 0;
+      foreach (etx_resent_cycle[i])
+        if (etx_resent_cycle[i] > accept1 && etx_resent_cycle[i] <= accept2) early++;
+      if (early < 10) under_way++;
+      while (cycle < accept2 + 120) wait_cycles(1);
+      if (host_credits == 0) starved++;
+      while (cycle < accept2 + 250) wait_cycles(1);
+      if (mark_hits > 0) begin
+        hit_offsets++;
+        hit_text = {hit_text, $sformatf(" %0d", offset)};
+        if (hit_offsets <= 4)
+          fail($sformatf("second NAK %0d cycles after the first (accepted in cycles %0d and %0d): %s", offset,
+                         accept1, accept2, mark_hit_text));
+      end
+      if (marked_since.size() > 0) note($sformatf("offset %0d: %0d marked flits never resent", offset, marked_since.size()));
+      fe.hold_ack = 0;
+      wait_cycles(100);
+    end
+    watch_marks = 0;
+    marked_since.delete();
+    note($sformatf("75 offsets: first NAK's resends not all sent at the second NAK in %0d, host out of credits in %0d, a new flit ahead of a marked one in %0d",
+                   under_way, starved, hit_offsets));
+    if (hit_offsets > 0) note($sformatf("offsets with a new flit ahead of a marked one:%s", hit_text));
+    if (hit_offsets > 4) fail($sformatf("a new flit went ahead of a marked flit at %0d of 75 offsets", hit_offsets));
+    if (under_way < 60) fail($sformatf("the first NAK's resends were under way at only %0d of 75 second NAKs", under_way));
+    fe.source_hold = 0;
   endtask
 
   // Compare the flits resent since mark with a list
@@ -1524,6 +1737,7 @@ module forth_fec_tb;
     join
     note($sformatf("far-end requests lost until cycle %0d, block answers before and after: %0d and %0d", released,
                    init_between(T_ANS, 0, released), init_between(T_ANS, released, cycle)));
+    check_request_spacing(0, "power-on");
     if (init_between(T_ANS, 0, released + fiber_cycles) != 0)
       fail("block answered before any far-end request reached it");
     if (link_rises != 1) fail($sformatf("w_link_up rose %0d times at power-on, expected 1", link_rises));
@@ -1655,6 +1869,115 @@ module forth_fec_tb;
     request_then_data(0, 0, 0);
     for (int gap = 1; gap <= 5; gap++) request_then_data(1, gap, 0);
     drain_and_check();
+
+    quiet_block_reset();
+    note("far-end resets with one request each, around the cycle in which the block's ACK falls due");
+    fe.source_hold = 1;
+    fe.init_interval = 4000;
+    for (int delay = 0; delay < 16; delay++) reset_at_ack_timer(delay);
+    fe.init_interval = 64;
+    fe.source_hold = 0;
+    drain_and_check();
+  endtask
+
+  // Requests up to the first beat at e_rx go exactly INIT_INTERVAL apart
+  task automatic check_request_spacing(int from_cycle, string label);
+    int last = -1;
+    int count = 0;
+    int wrong = -1;
+    int wrong_gap = 0;
+    string text = "";
+    foreach (etx_init_type[i]) begin
+      if (etx_init_type[i] != T_REQ || etx_init_cycle[i] < from_cycle) continue;
+      if (erx_first_valid >= from_cycle && etx_init_cycle[i] > erx_first_valid) break;
+      if (last >= 0 && etx_init_cycle[i] - last != 64 && wrong < 0) begin
+        wrong = etx_init_cycle[i];
+        wrong_gap = etx_init_cycle[i] - last;
+      end
+      text = {text, $sformatf(" %0d", etx_init_cycle[i])};
+      last = etx_init_cycle[i];
+      count++;
+    end
+    note($sformatf("%s: requests before the first beat at e_rx (cycle %0d) at cycles%s", label, erx_first_valid,
+                   text));
+    if (count < 3) fail($sformatf("%s: only %0d requests before the far end was heard", label, count));
+    if (wrong >= 0)
+      fail($sformatf("%s: request at cycle %0d came %0d cycles after the one before, INIT_INTERVAL is 64", label,
+                     wrong, wrong_gap));
+  endtask
+
+  // Block reset with a quiet far end, so no control flit may follow the exchange
+  task automatic quiet_block_reset();
+    int mark, reset_cycle, good;
+    note("block resets while both sides are quiet, the far end answers");
+    host_enable = 0;
+    fe.source_hold = 1;
+    wait_cycles(1500);
+    mark = etx_ack_seq.size();
+    reset_cycle = cycle;
+    erx_first_valid = -1;
+    core_reset_pulse(core_reset_min());
+    wait_link(20000);
+    good = w_good;
+    wait_cycles(1000);
+    check_request_spacing(reset_cycle, "block reset");
+    note($sformatf("w_link_up rose at cycle %0d, %0d control flits at e_tx since the reset", up_cycle,
+                   etx_ack_seq.size() - mark));
+    if (etx_ack_seq.size() > mark)
+      fail($sformatf("control flit with ACK %0d at e_tx in cycle %0d, %0d cycles after w_link_up rose, with no flit received since the reset",
+                     etx_ack_seq[mark], etx_ack_cycle[mark], etx_ack_cycle[mark] - up_cycle));
+    if (w_good != good) fail("a flit reached w_rx with the far end quiet");
+    host_enable = 1;
+    fe.source_hold = 0;
+    wait_cycles(1500);
+  endtask
+
+  // Far-end reset around the cycle in which the block's ACK falls due by ACK_TIMER
+  // The request is accepted 538 to 553 cycles after the last beat of one far-end flit left
+  // the far end, which spans the ACK of that flit (two fiber delays, check depth and 256
+  // cycles), so one reset meets the ACK's grant. The host keeps w_tx busy, so the ACK
+  // waits for a slot.
+  task automatic reset_at_ack_timer(int delay);
+    int count, good, ack_cycle, ack_seq, flit_end;
+    wait_cycles(100);
+    while (fe.current_active || fe.control_ready()) wait_cycles(1);
+
+    // Send one flit and time the request from its last beat
+    fe.source_budget = 1;
+    fe.source_hold = 0;
+    while (!fe.current_active) wait_cycles(1);
+    while (fe.current_active) wait_cycles(1);
+    fe.source_hold = 1;
+    fe.source_budget = -1;
+    flit_end = cycle;
+    wait_cycles(243 + delay);
+    fe.start_seq = (fe.next_seq - 122) & 1023;
+    fe.reset();
+    erx_request_accept = -1;
+    for (int i = 0; i < 2000 && link_seen; i++) wait_cycles(1);
+    wait_link(20000);
+    good = w_good;
+    wait_cycles(300);
+    ack_cycle = -1;
+    ack_seq = -1;
+    foreach (etx_ack_cycle[i])
+      if (etx_ack_cycle[i] > flit_end && etx_ack_cycle[i] < up_cycle && ack_cycle < 0) begin
+        ack_cycle = etx_ack_cycle[i];
+        ack_seq = etx_ack_seq[i];
+      end
+
+    // Nothing delivered since the link rose, so no control flit is due
+    count = 0;
+    foreach (etx_ack_cycle[i]) if (etx_ack_cycle[i] >= up_cycle) count++;
+    note($sformatf("request accepted in cycle %0d, %0d cycles after the flit left the far end; ACK %0d at e_tx in cycle %0d; w_link_up rose at cycle %0d, %0d control flits since",
+                   erx_request_accept, erx_request_accept - flit_end, ack_seq, ack_cycle, up_cycle, count));
+    foreach (etx_ack_cycle[i]) begin
+      if (etx_ack_cycle[i] < up_cycle) continue;
+      if (w_good == good)
+        fail($sformatf("control flit with ACK %0d at e_tx in cycle %0d, %0d cycles after w_link_up rose, with nothing delivered since",
+                       etx_ack_seq[i], etx_ack_cycle[i], etx_ack_cycle[i] - up_cycle));
+      break;
+    end
   endtask
 
   // A ring access with a reset pulse at a given ring cycle
@@ -1971,6 +2294,8 @@ module forth_fec_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     codec_init();
     rng_seed(seed);
+    foreach (erx_good_cycle[i]) erx_good_cycle[i] = -1;
+    foreach (wrx_good_cycle[i]) wrx_good_cycle[i] = -1;
     fiber_cycles = int'(245.0 / period_ns + 0.5);
     f2d = new("far to block", fiber_cycles);
     d2f = new("block to far", fiber_cycles);
