@@ -106,6 +106,7 @@ module forth_fec #(
   logic        retry_valid;
   logic [9:0]  retry_seq;
   logic        retry_taken;
+  logic        retry_pending;
   logic        tx_allow;
   logic [9:0]  tx_seq;
   logic        tx_new_flit;
@@ -186,6 +187,7 @@ module forth_fec #(
     .ctrl_field3(ctrl_field3),
     .ctrl_taken(ctrl_taken),
     .retry_valid(retry_valid),
+    .retry_pending(retry_pending),
     .retry_taken(retry_taken),
     .tx_allow(tx_allow),
     .tx_seq(tx_seq),
@@ -449,6 +451,7 @@ module forth_fec #(
     .retry_valid(retry_valid),
     .retry_seq(retry_seq),
     .retry_taken(retry_taken),
+    .retry_pending(retry_pending),
     .tx_allow(tx_allow),
     .tx_seq(tx_seq),
     .tx_new_flit(tx_new_flit),

@@ -20,6 +20,7 @@ module tx_stamp
   output logic         ctrl_taken,
 
   input  logic         retry_valid,
+  input  logic         retry_pending,
   output logic         retry_taken,
 
   input  logic         tx_allow,
@@ -133,7 +134,8 @@ module tx_stamp
     end else begin
       host_active <= host_active_next;
       if (host_beat) host_count <= host_count + 3'd1;
-      ready_q <= host_active_next || (boundary_next && tx_allow && !retry_valid && !ctrl_valid);
+      // keep new flits out while marked flits wait, also when the retry output is empty for a few cycles
+      ready_q <= host_active_next || (boundary_next && tx_allow && !retry_valid && !retry_pending && !ctrl_valid);
       new_flit_q <= host_start;
 
       ctrl_active <= ctrl_active_next;

@@ -41,6 +41,7 @@ module window
   output logic        retry_valid,
   output logic [9:0]  retry_seq,
   input  logic        retry_taken,
+  output logic        retry_pending,
 
   // new flits
   output logic        tx_allow,
@@ -232,6 +233,7 @@ module window
 
   // acknowledge state
   logic [9:0]  acked;
+  logic [1:0]  rebase_recent;
   logic        ack_due;
   logic        ack_cause_seen;
   logic        dup_due;
@@ -1033,7 +1035,8 @@ module window
       far_depth <= far_depth_next;
       grant_due <= grant_due_next;
 
-      if (init_tick || !(requesting || answering)) init_count <= 12'd0;
+      // hold the count in the first cycle out of reset, because the first request is presented a cycle late
+      if (init_tick || rst_last || !(requesting || answering)) init_count <= 12'd0;
       else init_count <= init_count + 12'd1;
 
       // transmit bookkeeping
@@ -1060,10 +1063,12 @@ module window
       end
 
       // acknowledge bookkeeping
-      if (rebase) acked <= rx_ctrl_seq;
-      else if (sent_ctrl && !rx_rebase) acked <= ctrl_seq_last + 10'd1;
+      // acked takes the re-base in the cycle that rx_expected does. A control flit granted
+      // up to two cycles later was built from the old rx_expected, so it is not counted.
+      if (rx_rebase) acked <= rx_rebase_seq;
+      else if (sent_ctrl && rebase_recent == 2'd0) acked <= ctrl_seq_last + 10'd1;
       ack_due <= ack_due_next;
-      ack_cause_seen <= ack_cause && !sent_ctrl && !rebase;
+      ack_cause_seen <= ack_cause && !sent_ctrl && !rebase && !rx_rebase;
       dup_last <= rx_dup && link_up;
       if (rx_dup && link_up) dup_due <= 1'b1;
       else if ((sent_ctrl && !dup_last) || !link_up) dup_due <= 1'b0;
@@ -1131,6 +1136,9 @@ module window
     end
   end
 
+  // marked flits not yet on the retry output, or being marked
+  assign retry_pending = queued != '0 || nak_in || mark_pending || replay_expire;
+
   // sequence and slot follow shallow selects, they only matter while retry_valid is high
   logic [9:0]  retry_seq_load;
   logic [15:0] retry_group_load;
@@ -1183,6 +1191,7 @@ module window
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_rebase <= 1'b0;
+      rebase_recent <= 2'd0;
       ev_nak_sent <= 1'b0;
       ev_nak_received <= 1'b0;
       ev_retried <= 1'b0;
@@ -1190,6 +1199,7 @@ module window
       ev_link_init <= 1'b0;
     end else begin
       rx_rebase <= rebase;
+      rebase_recent <= {rebase_recent[0], rx_rebase};
       ev_nak_sent <= sent_nak;
       ev_nak_received <= nak_in;
       ev_retried <= retry_valid && retry_taken;
