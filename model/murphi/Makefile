@@ -10,7 +10,8 @@ CC = cc -O2 -mcx16
 # name, model, then sed edits of its constants
 CHECKS = link link_both_ways link_rtl_init pipeline_receive pipeline_transmit
 HAZARDS = link_spec_init link_no_answer_flag link_no_init_tag link_single_init \
-          link_no_control_slot pipeline_no_predecessor pipeline_retry_held
+          link_no_control_slot pipeline_no_predecessor pipeline_retry_held \
+          pipeline_dropped_counted
 
 link_MODEL = link
 link_EDIT =
@@ -35,6 +36,8 @@ link_no_control_slot_MODEL = link
 link_no_control_slot_EDIT = $(link_both_ways_EDIT) -e 's/CONTROL_AFTER_RETRY: true/CONTROL_AFTER_RETRY: false/'
 pipeline_no_predecessor_MODEL = pipeline
 pipeline_no_predecessor_EDIT = -e 's/READ_AHEAD: 2;/READ_AHEAD: 6;/' -e 's/PREDECESSOR_RULE: true/PREDECESSOR_RULE: false/'
+pipeline_dropped_counted_MODEL = pipeline
+pipeline_dropped_counted_EDIT = -e 's/NAK_NEEDS_STORE: true/NAK_NEEDS_STORE: false/'
 pipeline_retry_held_MODEL = pipeline
 pipeline_retry_held_EDIT = -e 's/RECEIVE_SIDE: true/RECEIVE_SIDE: false/' -e 's/RELEASE_DROPS_RETRY: true/RELEASE_DROPS_RETRY: false/'
 

@@ -16,15 +16,18 @@ const
   -- rule switches
   PREDECESSOR_RULE: true;     -- cut through only behind a delivered or cut-through predecessor
   RELEASE_DROPS_RETRY: true;  -- an ACK release drops a held retry_valid for that flit
+  NAK_NEEDS_STORE: true;      -- only a flit taken into its slot raises the NAK limit or sends a range NAK
 
 type
   seq_t: 0..SEQ-1;
   slot_t: 0..DEPTH-1;
   age_t: 0..VERDICT_AGE;
+  class_t: enum { expected_flit, ahead_flit, other_flit };
 
   flit_s: record
     age: age_t;
     seq: seq_t;
+    class: class_t;
     stored: boolean;
     cut: boolean;
     behind: boolean;
@@ -43,6 +46,8 @@ var
   drain_seq: seq_t;
   last_cut_bad: boolean;
   host_next: seq_t;
+  nak_limit: seq_t;
+  nak_sent: array [seq_t] of boolean;
 
   -- transmit
   ack_base: seq_t;
@@ -96,6 +101,29 @@ begin
   return false;
 end;
 
+-- The RTL takes a limit that expected has passed as zero. Here the limit is
+-- checked to stay within the window, because a space of four sequences
+-- cannot tell a stale limit from one ahead.
+function limit_dist(): seq_t;
+begin
+  return seq_diff(nak_limit, expected);
+end;
+
+-- flit that can still fill the slot of s
+function can_fill(s: seq_t): boolean;
+begin
+  for i: 0..IN_FLIGHT-1 do
+    if used[i] & pipe[i].seq = s & (pipe[i].age < DECODE_AGE | pipe[i].stored) then return true; endif;
+  endfor;
+  return false;
+end;
+
+procedure advance_expected();
+begin
+  nak_sent[expected] := false;
+  expected := (expected + 1) % SEQ;
+end;
+
 procedure host_sees(s: seq_t);
 begin
   assert s = host_next "w_rx delivered a flit out of order or twice";
@@ -110,6 +138,14 @@ begin
   s := pipe[i].seq;
   d := seq_diff(s, expected);
   r := s % DEPTH;
+
+  -- classify against expected and the flit being cut through
+  if d = 0 | (cut_pending() & (cut_pending_seq() + 1) % SEQ = s) then
+    pipe[i].class := expected_flit;
+  elsif d < DEPTH then
+    pipe[i].class := ahead_flit;
+  endif;
+
   if d >= DEPTH then return; endif;
   if slot_valid[r] | slot_filling[r] then return; endif;
 
@@ -133,17 +169,34 @@ end;
 
 -- CRC verdict at the last beat
 procedure verdict(i: 0..IN_FLIGHT-1; good: boolean);
-var s: seq_t; r: slot_t; bad: boolean;
+var s: seq_t; r: slot_t; bad: boolean; d: seq_t; low: seq_t; counted: boolean;
 begin
   s := pipe[i].seq;
   r := s % DEPTH;
+
+  -- NAK the gap below a good ahead flit and raise the limit past it
+  d := seq_diff(s, expected);
+  low := limit_dist();
+  counted := good & pipe[i].class != other_flit & d < DEPTH & (pipe[i].stored | !NAK_NEEDS_STORE);
+  if counted & pipe[i].class = ahead_flit & d > low then
+    for k: 0..DEPTH-1 do
+      if low <= k & k < d then nak_sent[(expected + k) % SEQ] := true; endif;
+    endfor;
+  endif;
+  if counted & d >= low then nak_limit := (s + 1) % SEQ; endif;
+
+  -- NAK a failed expected flit
+  -- A copy that fails after another copy was delivered gets a NAK too, which
+  -- the far end ignores, so only a NAK within the window is kept.
+  if !good & pipe[i].class = expected_flit & d < DEPTH then nak_sent[s] := true; endif;
+
   if pipe[i].cut then
     bad := !good | (pipe[i].behind & last_cut_bad);
     last_cut_bad := bad;
     if !bad then
       host_sees(s);
       slot_filling[r] := false;
-      expected := (expected + 1) % SEQ;
+      advance_expected();
       return;
     endif;
   endif;
@@ -192,6 +245,8 @@ startstate
   undefine drain_seq;
   last_cut_bad := false;
   host_next := 0;
+  nak_limit := 0;
+  for s: seq_t do nak_sent[s] := false; endfor;
   ack_base := 0;
   next_seq := 0;
   retry_valid := false;
@@ -209,6 +264,7 @@ ruleset s: seq_t do
     used[slot] := true;
     pipe[slot].age := 0;
     pipe[slot].seq := s;
+    pipe[slot].class := other_flit;
     pipe[slot].stored := false;
     pipe[slot].cut := false;
     pipe[slot].behind := false;
@@ -250,7 +306,7 @@ ruleset good: boolean do
       slot_valid[expected % DEPTH] := false;
       drain_seq := expected;
       drain_left := FLIT_CYCLES;
-      expected := (expected + 1) % SEQ;
+      advance_expected();
     endif;
 
     if since_start < FLIT_CYCLES then since_start := since_start + 1; endif;
@@ -298,3 +354,13 @@ invariant "w_rx carries one flit at a time"
 
 invariant "outstanding within depth"
   outstanding() <= DEPTH;
+
+invariant "NAK limit within the window"
+  seq_diff(nak_limit, expected) <= DEPTH;
+
+-- A flit below the limit that is neither stored nor NAKed and that no flit in
+-- flight can fill is left to the far end's replay timer.
+invariant "every missing flit below the NAK limit is NAKed"
+  forall s: seq_t do
+    seq_diff(s, expected) < limit_dist() -> slot_valid[s % DEPTH] | nak_sent[s] | can_fill(s)
+  endforall;
