@@ -308,145 +308,87 @@ and parasitics. With the timing model, use the figures of the model instead.
 Timing model
 ------------
 
-The model covers the functional mode at each corner. It gives setup and hold
-at every ``w_``, ``e_`` and ``r_`` input against its clock, a clock-to-output
-table against load at every output, setup arcs for both resets, and the
-earliest and latest insertion delay of each clock. ``scan_en`` and
-``scan_in`` have no arcs, because they are held low in the functional mode.
-Use the shift constraints with the flat netlist to time scan.
-
-Each model is written in a session with only its own corner's libraries,
-from a copy of the functional constraints without ``set_driving_cell``.
-Note that the model leaves out the on-chip variation derates and the clock
-uncertainty, and that it assumes an ideal edge at the clock pin. It holds one
-clock-to-output figure per output, the latest, so a hold check at your
-receiving register sees the block's outputs later than they can be.
-
-The model was compared once with the block's own timing on the same final
-layout, corner by corner, with the functional constraints as signed off.
-Each figure is counted from the clock edge at the clock pin: the setup and
-hold that an input needs, and the clock-to-output time at the output's
-``set_load``. The table gives the worst of each group at SS and the largest
-difference, model minus block, at any one port of the group at each corner.
+The model covers the functional mode at each corner in two Liberty files
+with the same pins and arcs, which you read together. ``forth_fec_SS.lib``
+holds the late figures and ``forth_fec_SS_early.lib`` the early ones, and
+likewise for TT and FF. In OpenSTA, read the late file with
+``read_liberty`` and then the early file with ``read_liberty -min``. Other
+tools take the two files as the late and early libraries of one corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Figure
-     - Model, SS (ps)
-     - Block, SS (ps)
-     - Difference, SS
-     - TT
-     - FF
-   * - ``w_`` inputs
-     - setup
-     - 8.5
-     - -4.5
-     - -29.3
-     - -20.5
-     - -18.9
-   * -
-     - hold
-     - 370.1
-     - 430.8
-     - -96.4
-     - -56.5
-     - -36.7
-   * - ``w_`` outputs
-     - latest
-     - 878.0
-     - 976.7
-     - -98.6
-     - -59.6
-     - -39.3
-   * -
-     - earliest
-     - 590.4
-     - 577.7
-     - 31.3
-     - 35.8
-     - 33.3
-   * - ``e_`` inputs
-     - setup
-     - -148.2
-     - -147.5
-     - -32.0
-     - -22.7
-     - -16.8
-   * -
-     - hold
-     - 376.9
-     - 430.7
-     - -93.2
-     - -56.0
-     - -38.3
-   * - ``e_`` outputs
-     - latest
-     - 851.6
-     - 930.7
-     - -79.1
-     - -43.7
-     - -26.2
-   * -
-     - earliest
-     - 695.5
-     - 659.6
-     - 48.8
-     - 38.9
-     - 32.4
-   * - ``r_`` inputs
-     - setup
-     - 908.5
-     - 933.9
-     - -25.4
-     - -18.1
-     - -14.4
-   * -
-     - hold
-     - 52.4
-     - 101.2
-     - -50.6
-     - -31.9
-     - -21.3
-   * - ``r_`` outputs
-     - latest
-     - 343.4
-     - 384.3
-     - -40.8
-     - -26.2
-     - -17.6
-   * -
-     - earliest
-     - 285.8
-     - 277.7
-     - 12.4
-     - 9.5
-     - 7.9
-   * - ``scan_out``
-     - latest
-     - 798.8
-     - 886.7
-     - -87.9
-     - -51.6
-     - -34.7
-   * -
-     - earliest
-     - 467.7
-     - 446.4
-     - 32.5
-     - 33.3
-     - 32.1
+   * - Arcs
+     - Pins
+     - Late file
+     - Early file
+   * - Setup and hold
+     - Every ``w_``, ``e_`` and ``r_`` input, against its clock
+     - The block's setup and hold
+     - The same
+   * - Setup
+     - ``core_rst_n`` and ``ring_rst_n``, against both clocks
+     - Delay to the synchronizer and its setup time
+     - The same
+   * - Clock to output, against the load on your net
+     - Every ``w_``, ``e_`` and ``r_`` output and ``scan_out``
+     - Latest
+     - Earliest
+   * - Output slew, against the same load
+     - The same outputs
+     - Largest
+     - Smallest
+   * - Clock tree paths
+     - ``core_clk`` and ``ring_clk``
+     - Earliest and latest insertion to the registers and memories
+     - The same
 
-The largest difference in every group lies on the optimistic side, and at
-SS it reaches 98.6 ps (the latest ``w_`` outputs). Most of it comes from the
-5% derates and from the slow edge that the BUFx4 of the constraints gives at
-``core_clk``, which clocks the registers 61.3 ps later at SS. Both are in
-the block's own timing and not in the model. In addition, a hold check at
-your receiving registers sees the model's one output figure, which is up to
-48.8 ps later than the block's earliest. Add these differences as margin on
-the model's arcs, or time the block flat with its netlist and parasitics.
-``make views`` writes the full table to ``reports/model_compare.txt``.
+``scan_en`` and ``scan_in`` have no arcs, because they are held low in the
+functional mode. Use the shift constraints with the flat netlist to time
+scan. The resets have no hold arc, and their setup arc counts without clock
+latency, as the block's ``set_max_delay`` does.
+
+Every arc holds the block's timing as it is signed off, with the 5% on-chip
+derates (10% on the memories), the clock uncertainty (30 ps for setup and
+8 ps for hold) and the constraints' drivers and loads. Leave the block's
+instance out of your own derates. Your own clock uncertainty at its pins
+adds to the block's. Each arc counts from the clock's arrival at the clock
+pin, with the edge that the constraints' driver gives there (BUFx4 at
+``core_clk``, BUFx2 at ``ring_clk``), because a slower edge at the pin
+delays the whole tree. The input arcs likewise assume the constraints'
+drivers at the inputs (BUFx4 on ``w_`` and ``e_``, BUFx2 on ``r_``). Drive
+the pins with edges like these, because the model does not follow a
+different edge into the block.
+
+The output tables run from 0 to 46.08 fF, with the constraints' own loads
+among their points (4 fF on ``w_``, 12 fF on ``e_``, 6 fF on ``r_`` and
+``scan_out``). The output pins have no capacitance, because the block's own
+net is already in the tables. Between two points a table is linear, and
+both points are moved out by whatever the straight line between them misses
+of the block halfway.
+
+Each corner's model is made in three steps. ``write_timing_model`` gives
+the pins and arcs. The block's own timing with the functional constraints
+gives every figure, with the outputs timed again at each load of the tables
+and halfway between. A check leaves out the credit for clock path that it
+shares with an input budget's reference pin, because your registers launch
+from a tree of their own. Last, the writer's model is timed in a wrapper
+under the constraints' drivers and loads, which gives each arc's offset from
+the clock's arrival at the model's pin. Figures are rounded outward to
+0.01 ps.
+
+``make views`` then times both files in the same wrapper, with the
+constraints' drivers and loads but without their derates and uncertainty,
+which the arcs already hold. It compares every arc with the block at each
+corner, the outputs at their own load and at each load of the tables and
+halfway between. An arc's margin is how far the model lies on the safe side
+of the block: a later setup, hold or latest figure, an earlier earliest
+figure, a wider range of insertion. ``make views`` fails when any margin is
+below -0.001 ps, the rounding of OpenSTA's single-precision delays.
+``reports/model_compare.txt`` gives the lowest and highest margin of each
+port group at each corner. ``make test-views`` moves the hold arc of
+``e_rx_data[7]`` 0.5 ps to the optimistic side and checks that the
+comparison fails on that arc.
 
 The installed fast view of the RVT XOR and XNOR gates is a later release
 whose arcs do not match the slow view's, so the flow's own sessions, which

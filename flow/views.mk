@@ -99,27 +99,84 @@ views-sdc: views-libs
 	  $(call VIEWS_SAY,sdc_$$mode); \
 	done
 
-# Liberty model, one session per corner
+# Liberty models. In each corner the writer gives the pins and arcs, the
+# block's own timing under the sign-off constraints gives the figures, and
+# the writer's model timed under the same drivers and loads gives the offset
+# of each arc from the clock's arrival at the model's pins.
+VIEWS_STA = sta -no_init -no_splash -exit
+VIEWS_MODEL_TCL := flow/views/corner.tcl flow/views/port_figures.tcl flow/views/model_ports.tcl
+VIEWS_BASE = $(VIEWS_WORK)/$(FLOW_TOP)_$(1).base.lib
+VIEWS_WRAPPER := $(VIEWS_WORK)/$(FLOW_TOP)_wrapper.v
+
+# Loads of the output tables, fF, with the constraints' own loads added. The
+# tables are linear between them, and each pair of points is moved out by
+# what the straight line between them misses halfway.
+VIEWS_MODEL_LOADS ?= 0 1.44 2.88 5.76 8.64 11.52 17.28 23.04 34.56 46.08
+
+# Time one corner's model in the wrapper, with the arguments corner, late
+# model, early model (none for the writer's), figures and stage name.
+VIEWS_TIME_MODEL = $(call VIEWS_STAGE,$(5)) --inputs $(VIEWS_MODEL_TCL) $(VIEWS_WORK)/func_model.sdc $(VIEWS_WRAPPER) $(2) $(3) \
+	--outputs $(4) -- env VIEWS_CORNER=$(1) VIEWS_MODEL_LATE=$(2) VIEWS_MODEL_EARLY=$(3) VIEWS_MODEL_CSV=$(4) \
+	VIEWS_MODEL_LOADS='$(VIEWS_MODEL_LOADS)' $(VIEWS_STA) flow/views/model_ports.tcl
+
 $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc flow/views/model_sdc.py
 	@mkdir -p $(VIEWS_WORK)
-	@$(PYTHON) flow/views/model_sdc.py constraints/func.sdc $@
+	@$(PYTHON) flow/views/model_sdc.py constraints/func.sdc --ideal $(VIEWS_WORK)/func_ideal.sdc --model $@
 
-views-model: views-libs $(VIEWS_WORK)/func_model.sdc
+# the output ports' nets alone, which the block's sessions read again at each load
+$(VIEWS_WORK)/outputs.spef: $(FLOW_OUT)/final.spef flow/views/port_spef.py
+	@mkdir -p $(VIEWS_WORK)
+	@$(PYTHON) flow/views/port_spef.py $< $@
+
+views-model: views-libs $(VIEWS_WORK)/func_model.sdc $(VIEWS_WORK)/outputs.spef
 	@for corner in $(VIEWS_CORNERS); do \
-	  $(call VIEWS_STAGE,model_$$corner) --inputs flow/views/corner.tcl flow/views/model.tcl $(VIEWS_WORK)/func_model.sdc $(VIEWS_FINAL) \
-	    --outputs $(VIEWS_OUT)/$(FLOW_TOP)_$$corner.lib -- env VIEWS_CORNER=$$corner $(VIEWS_ORFLOW) flow/views/model.tcl; \
+	  $(call VIEWS_STAGE,model_$$corner) --inputs flow/views/corner.tcl flow/views/model.tcl $(VIEWS_WORK)/func_ideal.sdc $(VIEWS_FINAL) \
+	    --outputs $(call VIEWS_BASE,$$corner) -- env VIEWS_CORNER=$$corner $(VIEWS_ORFLOW) flow/views/model.tcl; \
 	  $(call VIEWS_SAY,model_$$corner); \
+	  $(call VIEWS_STAGE,ports_$$corner) --inputs flow/views/corner.tcl flow/views/port_figures.tcl flow/views/port_timing.tcl \
+	    constraints/func.sdc $(VIEWS_FINAL) $(VIEWS_WORK)/outputs.spef --outputs $(VIEWS_WORK)/block_ports_$$corner.csv \
+	    -- env VIEWS_CORNER=$$corner VIEWS_MODEL_LOADS='$(VIEWS_MODEL_LOADS)' $(VIEWS_ORFLOW) flow/views/port_timing.tcl; \
+	  $(call VIEWS_SAY,ports_$$corner); \
+	  $(PYTHON) flow/views/model_lib.py wrapper --base $(call VIEWS_BASE,$$corner) --top $(FLOW_TOP) --out $(VIEWS_WRAPPER); \
+	  $(call VIEWS_TIME_MODEL,$$corner,$(call VIEWS_BASE,$$corner),,$(VIEWS_WORK)/base_ports_$$corner.csv,base_$$corner); \
+	  $(call VIEWS_SAY,base_$$corner); \
+	  $(PYTHON) flow/views/model_lib.py fold --base $(call VIEWS_BASE,$$corner) --block $(VIEWS_WORK)/block_ports_$$corner.csv \
+	    --model $(VIEWS_WORK)/base_ports_$$corner.csv --late $(VIEWS_OUT)/$(FLOW_TOP)_$$corner.lib \
+	    --early $(VIEWS_OUT)/$(FLOW_TOP)_$${corner}_early.lib --loads '$(VIEWS_MODEL_LOADS)'; \
 	done
 
-# the model against the block's own timing at its ports
+# the models against the block's own timing, failing on any optimistic arc
 views-compare: views-model
 	@for corner in $(VIEWS_CORNERS); do \
-	  $(call VIEWS_STAGE,ports_$$corner) --inputs flow/views/corner.tcl flow/views/port_timing.tcl constraints/func.sdc $(VIEWS_FINAL) \
-	    --outputs $(VIEWS_WORK)/port_timing_$$corner.csv -- env VIEWS_CORNER=$$corner $(VIEWS_ORFLOW) flow/views/port_timing.tcl; \
-	  $(call VIEWS_SAY,ports_$$corner); \
+	  $(call VIEWS_TIME_MODEL,$$corner,$(VIEWS_OUT)/$(FLOW_TOP)_$$corner.lib,$(VIEWS_OUT)/$(FLOW_TOP)_$${corner}_early.lib,$(VIEWS_WORK)/model_ports_$$corner.csv,compare_$$corner); \
+	  $(call VIEWS_SAY,compare_$$corner); \
 	done
-	@$(PYTHON) flow/views/compare_model.py --views $(VIEWS_OUT) --top $(FLOW_TOP) --corners $(VIEWS_CORNERS) \
-	  --sdc constraints/func.sdc --out $(VIEWS_OUT)/reports/model_compare.txt
+	@$(PYTHON) flow/views/compare_model.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --top $(FLOW_TOP) \
+	  --corners $(VIEWS_CORNERS) --out $(VIEWS_OUT)/reports/model_compare.txt
+
+# The comparison must fail on a model with one arc made optimistic. The
+# altered models of the first corner are written and timed under build/views/test.
+VIEWS_TEST := $(VIEWS_OUT)/test
+VIEWS_TEST_CORNER := $(firstword $(VIEWS_CORNERS))
+VIEWS_TEST_ARC ?= e_rx_data[7]:hold:0.5
+
+.PHONY: test-views
+test-views: views-model
+	@mkdir -p $(VIEWS_TEST)/work
+	@corner=$(VIEWS_TEST_CORNER); \
+	$(PYTHON) flow/views/model_lib.py fold --base $(call VIEWS_BASE,$$corner) --block $(VIEWS_WORK)/block_ports_$$corner.csv \
+	  --model $(VIEWS_WORK)/base_ports_$$corner.csv --late $(VIEWS_TEST)/$(FLOW_TOP)_$$corner.lib \
+	  --early $(VIEWS_TEST)/$(FLOW_TOP)_$${corner}_early.lib --loads '$(VIEWS_MODEL_LOADS)' --optimistic '$(VIEWS_TEST_ARC)'; \
+	cp -f $(VIEWS_WORK)/block_ports_$$corner.csv $(VIEWS_TEST)/work/; \
+	$(call VIEWS_TIME_MODEL,$$corner,$(VIEWS_TEST)/$(FLOW_TOP)_$$corner.lib,$(VIEWS_TEST)/$(FLOW_TOP)_$${corner}_early.lib,$(VIEWS_TEST)/work/model_ports_$$corner.csv,test_$$corner); \
+	if $(PYTHON) flow/views/compare_model.py --views $(VIEWS_TEST) --work $(VIEWS_TEST)/work --top $(FLOW_TOP) \
+	  --corners $$corner --out $(VIEWS_TEST)/model_compare.txt > $(VIEWS_TEST)/compare.log 2>&1; then \
+	  cat $(VIEWS_TEST)/compare.log; echo "test-views: FAIL, the comparison passed a model with $(VIEWS_TEST_ARC) made optimistic"; exit 1; \
+	fi; \
+	grep -E '^(optimistic|views: model comparison)' $(VIEWS_TEST)/compare.log; \
+	grep -qF 'optimistic: '$$corner' $(word 1,$(subst :, ,$(VIEWS_TEST_ARC))) $(word 2,$(subst :, ,$(VIEWS_TEST_ARC)))' $(VIEWS_TEST)/compare.log \
+	  || { echo "test-views: FAIL, the comparison failed but not on $(VIEWS_TEST_ARC)"; exit 1; }; \
+	echo "test-views: PASS, the comparison fails on a model with $(VIEWS_TEST_ARC) made optimistic"
 
 views-pins:
 	@mkdir -p $(VIEWS_WORK)

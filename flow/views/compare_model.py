@@ -1,77 +1,53 @@
 #!/usr/bin/env python3
-"""Timing model against the block's own port timing."""
+"""Timing model against the block's own port timing"""
 
 import argparse
-import bisect
 import collections
-import csv
 import os
 import re
 import subprocess
+import sys
 import tempfile
 
-GROUPS = [
-    ("w_ inputs", lambda name, direction: name.startswith("w_") and direction == "input"),
-    ("w_ outputs", lambda name, direction: name.startswith("w_") and direction == "output"),
-    ("e_ inputs", lambda name, direction: name.startswith("e_") and direction == "input"),
-    ("e_ outputs", lambda name, direction: name.startswith("e_") and direction == "output"),
-    ("r_ inputs", lambda name, direction: name.startswith("r_") and direction == "input"),
-    ("r_ outputs", lambda name, direction: name.startswith("r_") and direction == "output"),
-    ("scan inputs", lambda name, direction: name.startswith("scan_") and direction == "input"),
-    ("scan outputs", lambda name, direction: name.startswith("scan_") and direction == "output"),
-]
-FIGURES = {"input": ("setup", "hold"), "output": ("latest", "earliest")}
+import liberty
+from model_lib import TREES, TRANSITIONS, clock_ports, read_figures
+
+# OpenSTA keeps delays in single precision, about 0.0001 ps at these times.
+TOLERANCE = 0.001
+
+# figures whose larger value is the safe one; the others are safe when smaller
+LATE = {"setup", "hold", "latest", "slew_max", "insertion_max"}
+FIGURES = ("setup", "hold", "latest", "earliest", "slew_max", "slew_min", "insertion_min", "insertion_max")
 
 
-def numbers(text):
-    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+def group_of(port, figure):
+    if figure.startswith("insertion_"):
+        return "clocks"
+    if port.endswith("_rst_n"):
+        return "resets"
+    side = "inputs" if figure in ("setup", "hold") else "outputs"
+    prefix = port.split("_")[0]
+    return f"{prefix}_ {side}" if prefix in ("w", "e", "r") else f"{prefix} {side}"
 
 
-def read_model(path):
-    """Per pin: direction, capacitance and its timing groups."""
-    with open(path) as handle:
-        text = handle.read()
-    pins = {}
-    for name, body in re.findall(r'\n\s*pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
-        direction = re.search(r"direction : (\w+);", body).group(1)
-        capacitance = float(re.search(r"capacitance : ([\d.]+);", body).group(1))
-        arcs = []
-        for group in re.split(r"timing\(\) \{", body)[1:]:
-            kind = re.search(r"timing_type : (\w+);", group).group(1)
-            related = re.search(r'related_pin : "([^"]+)";', group)
-            tables = {}
-            for table, index, values in re.findall(
-                    r"(\w+)\(\w+\) \{\s*(?:index_1\(\"([^\"]*)\"\);\s*)?values\(\"([^\"]*)\"\);", group):
-                tables[table] = (numbers(index), numbers(values))
-            arcs.append((kind, related.group(1) if related else None, tables))
-        pins[name] = (direction, capacitance, arcs)
-    return pins
-
-
-def lookup(table, load):
-    """Linear interpolation, and extrapolation at the ends, as STA tools do."""
-    index, values = table
-    if not index:
-        return values[0]
-    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
-    low, high = index[position - 1], index[position]
-    return values[position - 1] + (values[position] - values[position - 1]) * (load - low) / (high - low)
-
-
-def model_figures(pins, loads):
-    """{(port, figure): (clock, ps)} as the model gives them."""
+def tree_figures(paths, model):
+    """The model's insertion: its clock tree arcs after the clock's arrival at its pin."""
     found = {}
-    for name, (direction, capacitance, arcs) in pins.items():
-        for kind, related, tables in arcs:
-            if kind in ("setup_rising", "hold_rising"):
-                figure = kind.split("_")[0]
-                value = max(lookup(tables[table], 0) for table in ("rise_constraint", "fall_constraint") if table in tables)
-                found[(name, figure)] = (related, value)
-            elif kind == "rising_edge":
-                load = capacitance + loads.get(name, 0.0)
-                delays = [lookup(tables[table], load) for table in ("cell_rise", "cell_fall") if table in tables]
-                found[(name, "latest")] = (related, max(delays))
-                found[(name, "earliest")] = (related, min(delays))
+    for path in paths:
+        cell = liberty.read(path).groups("cell")[0]
+        for pin in liberty.pins(cell).values():
+            for arc in pin.groups("timing"):
+                extreme = TREES.get(arc.attribute("timing_type"))
+                if not extreme:
+                    continue
+                clock = clock_ports(model).get(pin.name, pin.name)
+                for rf in TRANSITIONS:
+                    arrival = model.get((pin.name, f"pin_{extreme}", clock, rf, ""))
+                    if arrival is None:
+                        continue
+                    value = arrival + liberty.table(arc.groups(f"cell_{rf}")[0])[1][0]
+                    key = (pin.name, f"insertion_{extreme}", clock, rf, "")
+                    found[key] = max(value, found.get(key, value)) if extreme == "max" else min(value, found.get(key, value))
     return found
 
 
@@ -91,74 +67,82 @@ def check_readable(paths):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True)
+    parser.add_argument("--views", required=True, help="folder of the models")
+    parser.add_argument("--work", required=True, help="folder of the figures")
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    models = {corner: os.path.join(args.views, f"{args.top}_{corner}.lib") for corner in args.corners}
-    check_readable(models.values())
+    models = {corner: [os.path.join(args.views, f"{args.top}_{corner}{suffix}.lib") for suffix in ("", "_early")]
+              for corner in args.corners}
+    check_readable([path for paths in models.values() for path in paths])
 
+    # Give each arc's margin as the distance by which the model lies on the
+    # safe side of the block: later setup, hold and latest times, earlier
+    # earliest times, a wider range of insertion.
     rows = collections.OrderedDict()
+    optimistic, missing, total = [], [], 0
     for corner in args.corners:
-        block, loads, directions = {}, {}, {}
-        with open(os.path.join(args.views, "work", f"port_timing_{corner}.csv")) as handle:
-            for row in csv.DictReader(handle):
-                if row["figure"] == "load_ff":
-                    loads[row["port"]] = float(row["ps"])
-                else:
-                    block[(row["port"], row["figure"])] = (row["clock"], float(row["ps"]))
-        pins = read_model(models[corner])
-        model = model_figures(pins, loads)
-        directions = {name: pin[0] for name, pin in pins.items()}
-
-        # worst of each group, and the largest gap at one port
-        for group, member in GROUPS:
-            ports = [name for name, direction in directions.items() if member(name, direction)]
-            kind = "input" if "inputs" in group else "output"
-            for figure in FIGURES[kind]:
-                worst = min if figure == "earliest" else max
-                model_values = [model[(port, figure)][1] for port in ports if (port, figure) in model]
-                block_values = [block[(port, figure)][1] for port in ports if (port, figure) in block]
-                gaps = [model[(port, figure)][1] - block[(port, figure)][1]
-                        for port in ports if (port, figure) in model and (port, figure) in block]
-                clocks = sorted({model[(port, figure)][0] for port in ports if (port, figure) in model}
-                                | {block[(port, figure)][0] for port in ports if (port, figure) in block})
-                entry = rows.setdefault((group, figure), {"ports": len(ports), "clocks": set()})
-                entry["clocks"].update(clocks)
-                entry[corner] = (worst(model_values) if model_values else None,
-                                 worst(block_values) if block_values else None,
-                                 max(gaps, key=abs) if gaps else None,
-                                 len(model_values), len(block_values))
+        block = read_figures(os.path.join(args.work, f"block_ports_{corner}.csv"))
+        model = read_figures(os.path.join(args.work, f"model_ports_{corner}.csv"))
+        model.update(tree_figures(models[corner], model))
+        own_loads = {key[0]: key[4] for key in block if key[1] == "load"}
+        for key in sorted(set(block) | set(model)):
+            port, figure, clock, rf, load = key
+            if figure not in FIGURES:
+                continue
+            label = figure if not load or load == own_loads.get(port) else f"{figure} swept"
+            if key not in block or key not in model:
+                missing.append((corner, key, "block" if key not in block else "model"))
+                continue
+            margin = model[key] - block[key] if figure in LATE else block[key] - model[key]
+            total += 1
+            entry = rows.setdefault((group_of(port, figure), label), {})
+            low, high, count = entry.get(corner, (margin, margin, 0))
+            entry[corner] = (min(low, margin), max(high, margin), count + 1)
+            if margin < -TOLERANCE:
+                optimistic.append((margin, corner, key, model[key], block[key]))
 
     # table
-    def cell(value):
-        return f"{value:8.1f}" if value is not None else f"{'none':>8}"
-
     lines = [
-        f"Timing model against the block's own STA with {args.sdc}, ps from the clock edge at the clock pin.",
-        "Inputs: the setup and hold that the port needs. Outputs: clock to output at the port's set_load.",
-        "Worst of each group for model and block, and the largest model - block gap at one port.",
+        "Timing model against the block's own timing with the sign-off drivers and loads, ps.",
+        "Margin: how far each arc of the model lies on the safe side of the block (negative is optimistic).",
+        "Outputs at the constraints' own load, and swept over the model's table loads and halfway between them.",
         "",
     ]
-    head = f"{'group':<13} {'figure':<9} {'ports':>5} {'clock':<18}"
+    head = f"{'group':<13} {'figure':<20}"
     for corner in args.corners:
-        head += f" | {corner + ' model':>8} {'block':>8} {'gap':>8}"
+        head += f" | {corner + ' arcs':>8} {'lowest':>8} {'highest':>8}"
     lines += [head, "-" * len(head)]
-    for (group, figure), entry in rows.items():
-        line = f"{group:<13} {figure:<9} {entry['ports']:>5} {','.join(sorted(entry['clocks'])) or '-':<18}"
+    order = lambda item: (item[0][0], FIGURES.index(item[0][1].split()[0]), item[0][1])
+    for (group, figure), entry in sorted(rows.items(), key=order):
+        line = f"{group:<13} {figure:<20}"
         for corner in args.corners:
-            model_worst, block_worst, gap, _, _ = entry[corner]
-            line += f" | {cell(model_worst)} {cell(block_worst)} {cell(gap)}"
+            low, high, count = entry.get(corner, (None, None, 0))
+            line += f" | {count:>8} " + (f"{low:8.2f} {high:8.2f}" if count else f"{'-':>8} {'-':>8}")
         lines.append(line)
-    lines += ["", "The model gives one clock-to-output figure per output, the latest, so its earliest row is that figure."]
+    lines.append("")
+    for margin, corner, key, model_value, block_value in sorted(optimistic)[:20]:
+        port, figure, clock, rf, load = key
+        where = f" at {load} fF" if load else ""
+        lines.append(f"optimistic: {corner} {port} {figure} {rf} to {clock}{where}, model {model_value:.4f}, "
+                     f"block {block_value:.4f}, margin {margin:.4f}")
+    for corner, key, side in missing[:20]:
+        lines.append(f"missing: {corner} {','.join(key)} has no {side} figure")
+    if optimistic or missing:
+        verdict = (f"views: model comparison FAIL, {len(optimistic)} of {total} arcs optimistic by more than "
+                   f"{TOLERANCE} ps, {len(missing)} figures without a counterpart")
+    else:
+        verdict = f"views: model comparison PASS, {total} arcs, none optimistic by more than {TOLERANCE} ps"
+    lines.append(verdict)
+
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"views: wrote {args.out}")
+    return 1 if optimistic or missing else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

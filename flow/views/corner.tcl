@@ -1,6 +1,7 @@
 # Corner sessions
 
-set_thread_count $::env(VIEWS_THREADS)
+# OpenSTA alone, which times the model, takes its threads on the command line.
+if {[info commands set_thread_count] ne ""} { set_thread_count $::env(VIEWS_THREADS) }
 set flow_out $::env(FLOW_OUT)
 set views_out $::env(VIEWS_OUT)
 set views_work $views_out/work

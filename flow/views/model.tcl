@@ -4,11 +4,12 @@ source flow/views/corner.tcl
 set corner $::env(VIEWS_CORNER)
 load_corner $corner
 set ::clock_tree_built 1
-read_sdc $views_work/func_model.sdc
+read_sdc $views_work/func_ideal.sdc
 set_propagated_clock [all_clocks]
 set top [top_name]
 
-# write the model
+# Write the model's pins and arcs. Its figures are replaced later from the
+# block's own timing.
 set raw $views_work/${top}_$corner.raw.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $raw
 set handle [open $raw]
@@ -36,7 +37,7 @@ dict for {net spec} $supplies {
 }
 if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$maps" text]} { error "views: no nom_voltage line in $raw" }
 
-set lib $views_out/${top}_$corner.lib
+set lib $views_work/${top}_$corner.base.lib
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle

@@ -1,5 +1,6 @@
 # Port timing of the block at one corner
 source flow/views/corner.tcl
+source flow/views/port_figures.tcl
 
 set corner $::env(VIEWS_CORNER)
 load_corner $corner
@@ -8,55 +9,40 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
-proc ps {seconds} { format %.2f [expr {$seconds * 1e12}] }
-
-# Give each figure as the model does, from the clock edge at the clock pin:
-# setup and hold that an input needs, and the clock-to-output time.
-set csv $views_work/port_timing_$corner.csv
-set handle [open $csv w]
-puts $handle "port,figure,clock,ps"
-set count 0
-set memory_ends 0
-set memory_starts 0
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    foreach {side figure} {max setup min hold} {
-      set worst ""
-      foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 20 -endpoint_path_count 1] {
-        if {[$end is_path_delay] || ![$end is_check]} continue
-        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-        set clock_delay [$end target_clk_delay]
-        if {$figure eq "setup"} {
-          set value [expr {$data - $clock_delay + [$end margin]}]
-        } else {
-          set value [expr {$clock_delay + [$end margin] - $data}]
-        }
-        if {[string match fakeram* [get_property [get_cells -of_objects [$end pin]] ref_name]]} { incr memory_ends }
-        if {$worst eq "" || $value > [lindex $worst 0]} { set worst [list $value [get_name [$end target_clk]]] }
-      }
-      if {$worst ne ""} {
-        puts $handle "$name,$figure,[lindex $worst 1],[ps [lindex $worst 0]]"
-        incr count
-      }
-    }
-  } elseif {$direction eq "output"} {
-    puts $handle "$name,load_ff,,[format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]"
-    foreach {side figure} {max latest min earliest} {
-      set end [lindex [find_timing_paths -to $port -path_delay $side] 0]
-      if {$end eq "" || [$end is_path_delay]} continue
-      set start [[$end path] start_path]
-      regexp {^\S+ \S+ \S+ (\S+)} [$start tag] -> clock
-      if {[string match fakeram* [get_property [get_cells -of_objects [$start pin]] ref_name]]} { incr memory_starts }
-      puts $handle "$name,$figure,$clock,[ps [$end data_arrival_time]]"
-      incr count
-    }
-  }
-}
-close $handle
-puts "views: wrote $csv, $count figures at $corner"
-puts "views: port paths that end or start at a memory: $memory_ends and $memory_starts"
-
 # Measure insertion as the block is signed off, with the SDC's clock drivers.
 write_insertion $reports_dir/clocks_${corner}_driven.txt "$corner, driven as in [file tail constraints/func.sdc]"
+
+# Count each check from the clock edge at the clock pin. The capture path's
+# credit for the clock path it shares with an input budget's reference pin
+# is left out, because the model's user launches from a tree of its own.
+sta::set_crpr_enabled 0
+set csv $views_work/block_ports_$corner.csv
+write_port_figures $csv $::env(VIEWS_MODEL_LOADS) $views_work/outputs.spef
+
+# count the port paths that end or start at a memory
+set memory_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ fakeram*"]]
+set ends [find_timing_paths -from [all_inputs -no_clocks] -to $memory_pins -path_delay min_max -group_path_count 100]
+set starts [find_timing_paths -from $memory_pins -to [all_outputs] -path_delay min_max -group_path_count 100]
+puts "views: port paths that end or start at a memory: [llength $ends] and [llength $starts]"
+
+# bound each clock's arrival at the registers and the memories
+set sinks [sta::all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sinks [get_pins [$inst getName]/clk] }
+}
+set extremes {}
+foreach pin $sinks {
+  dict for {key time} [clock_arrivals $pin] {
+    set side [lindex $key 2]
+    if {[dict exists $extremes $key]} { set time [tcl::mathfunc::$side $time [dict get $extremes $key]] }
+    dict set extremes $key $time
+  }
+}
+set handle [open $csv a]
+dict for {key time} $extremes {
+  lassign $key clock rf side
+  set port [get_full_name [lindex [[sta::find_clock $clock] sources] 0]]
+  puts $handle "$port,insertion_$side,$clock,$rf,,[ps $time]"
+}
+close $handle
+puts "views: [llength $sinks] clock sinks bound the insertion of [llength [all_clocks]] clocks"
