@@ -38,8 +38,11 @@ inputs have changed. Views are never committed.
      - Abstract: outline, signal pins, supply pins, obstructions.
      - ``write_abstract_lef``, then the checks below.
    * - ``forth_fec_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of the functional mode.
-     - ``write_timing_model``, one session per corner.
+     - Timing model of the functional mode, late figures.
+     - ``write_timing_model`` for the pins and arcs, the block's own timing for the figures (see Timing model).
+   * - ``forth_fec_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - The same model, early figures.
+     - The same sessions.
    * - ``forth_fec.v``
      - Netlist without fill, taps and decaps.
      - ``write_verilog``. It is identical to the final stage's netlist.
@@ -169,10 +172,10 @@ Both clocks enter at the middle of their edge. Your tree must reach each
 clock pin so that the block's registers clock at the same time as yours,
 which means treating the pin as a sink with the mean insertion delay below.
 The figures are measured on the final layout, midway between early and late
-arrival. The first is from an ideal edge at the pin, as the timing model
-assumes. The second is with the drivers of the constraints at the pin
-(BUFx4 on ``core_clk``, BUFx2 on ``ring_clk``), because the pin's net is
-large and a slow edge there delays the whole tree. On run r08 the net was
+arrival. The first is from an ideal edge at the pin. The second is with the
+drivers of the constraints at the pin (BUFx4 on ``core_clk``, BUFx2 on
+``ring_clk``), as the timing model assumes, because the pin's net is large
+and a slow edge there delays the whole tree. On run r08 the net was
 about 30 fF.
 
 .. list-table::
@@ -416,8 +419,12 @@ findings as its source, and OpenSTA reads each model.
 Open items
 ----------
 
-- The model's differences to the block's own timing listed above are not
-  folded into the model.
+- The model comparison times the models against the same block figures
+  that their arcs are built from, so it catches errors in writing, reading
+  and early or late handling, and a missing arc, but it is not an
+  independent characterization. The model is exact only with the
+  constraints' drivers at the clock and input pins, and its tables are
+  checked at their points and halfway between.
 - With the shift constraints, OpenSTA's ``check_setup`` reports 10,593
   unconstrained endpoints on the final layout, the same count as on runs
   r08, r19 and r22. They are the registers behind the 31 clock gates and

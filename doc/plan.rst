@@ -379,3 +379,12 @@ off the transmit input register. The outline above was fixed from the
 placement of that RTL in run r05. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and the commit that makes
 it names that reason. Coverage runs in CI from the freeze on.
+
+Two changes came after the freeze. Commit 821faeb corrects a simulation
+assertion and synthesizes to the same netlist. Commits df6b7e0 and 4255fcc
+mend five receive and transmit rules that directed bench tests showed
+broken: the NAK count of a good flit dropped behind a failed copy of
+itself, the uncorrectable count of idle and unknown flits, new flits
+passing marked ones, the acknowledge state across a re-base and the first
+request interval. Release 1.4 is a new layout of that RTL in the same
+outline, built by one ``make signoff``.
