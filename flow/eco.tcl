@@ -394,7 +394,20 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    detailed_route -output_drc $drc -verbose 1
+    # An incremental global route can leave a changed net with guides that
+    # miss one of its pins, and the router then stops with DRT-0218 before
+    # routing anything (run r30's second round, on a scan net of 3 pins).
+    # Route every net globally again from the start, as the global routing
+    # stage does, and route in detail once more.
+    if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+      if {![string match "*DRT-0218*" $message]} { error $message }
+      puts "eco: round $round, detailed routing stopped on the guides: $message"
+      set_thread_count $::env(FLOW_THREADS)
+      global_route -congestion_iterations 10 -allow_congestion
+      set_thread_count $::env(FLOW_ROUTE_THREADS)
+      detailed_route -output_drc $drc -verbose 1
+      puts "eco: round $round, every net routed globally and in detail again"
+    }
     puts "eco: round $round, every net routed again"
   }
   set_thread_count $::env(FLOW_THREADS)
