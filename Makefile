@@ -220,7 +220,7 @@ grt: cts
 	@$(ORPY) scripts/congestion_map.py $(FLOW_OUT)/7_grt.odb $(LOGS)/7_grt.log $(FLOW_OUT)/reports/7_grt_congestion.rpt \
 	  $(FLOW_OUT)/reports/7_grt_congestion.txt $(FLOW_OUT)/7_grt_congestion.png
 
-.PHONY: route eco final gds freeze-outline
+.PHONY: route eco eco-pins final gds freeze-outline
 
 # outline at 53% utilization from the placed cells, for RTL freeze
 freeze-outline:
@@ -234,13 +234,19 @@ route: grt
 
 # hold repair on the routed database
 eco: route
-	@$(call STAGE,9_eco) --inputs flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/memory_clock.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+	@$(call STAGE,9_eco) --handled DRT-0218 --inputs flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/memory_clock.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/9_eco.odb -- $(ORFLOW) flow/eco.tcl
 	@cat $(FLOW_OUT)/reports/9_eco_summary.txt
 
+# loads on failing paths moved up their repeater trees
+eco-pins: eco
+	@$(call STAGE,9_eco_pins) --inputs flow/common.tcl flow/eco_pins.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb $(SDC) \
+	  --outputs $(FLOW_OUT)/9_eco_pins.odb -- $(ORFLOW) flow/eco_pins.tcl
+	@head -4 $(FLOW_OUT)/reports/9_eco_pins_timing.txt
+
 # fill, netlist, DEF, parasitics and final timing
-final: eco
-	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb $(SDC) \
+final: eco-pins
+	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco_pins.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef \
 	  -- $(ORFLOW) flow/final.tcl
 	@$(CHECK_WITHDRAWN) $(FLOW_OUT)/final.v

@@ -12,7 +12,12 @@ after the initialization exchange was added, and reviewed the same way. F1
 to F5 come from reading the reports of runs r07 and r08 during closure, F6
 from comparing the flow's timing with sign-off's on run r11, F7 to F10
 from reading release 1.0 (run r13) and the runs after it, F11 and F12
-from runs r19 to r21, and F13 from run r26.
+from runs r19 to r21, and F13 from run r26. J1 to J5 come from a reading
+of a plan for release 1.4 (spare cells, clock input buffers, the timing
+model and the margin before routing) against the requirements, the limits,
+the sign-off command's documentation and the flow's scripts. Of that plan,
+release 1.4 as built holds the timing model and a new layout of the mended
+RTL, and no spare cells or clock input buffers.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +184,28 @@ from runs r19 to r21, and F13 from run r26.
      - The ECO moved clocks for setup without looking at the hold that each move costs. In run r26 the first round pulled ``u_reorder.out_buf`` in by 40.2 ps (33.0 ps of hold out of it) and the second moved a reorder bank's memory clock two delay steps later; the hold from ``u_reorder.out_buf`` into that memory then read -30.2 ps at SS, with no setup slack for the four delay buffers that it needed, and the later rounds, which met setup, kept it.
      - A launch register is pulled in, and a memory's clock moved in the ECO, only where every pin whose hold the move costs stays repairable: it keeps the 10 ps hold margin after the move, or has the setup slack, the move's gain included, for the delay buffers that the round's hold repair would put at it.
      - Trial t28 (38fcfd3's ECO on run r26's routed database): ``u_reorder.out_buf`` and ``rx_rebase`` kept, hold at +2.0 ps or better at SS and FF after rounds 2 to 4, and sign-off of its kept fourth round: SIGNOFF PASS with no pending row (setup +5.5 ps, hold +8.6 ps). Run r29, a clean checkout of 5f295d8, repeated those rounds exactly and passed sign-off (setup +5.5 ps, hold +8.6 ps).
+   * - J1
+     - blocking
+     - Spare flops with a reset (``DFFASR*``) have no scan twin, so ``scripts/stitch_scan.py`` stops. A spare flop left off the chains fails the scan-shift check and ``scripts/check_placed.py``, one with its clock tied is an unclocked register for sign-off, and a ``dont_touch`` flop stops the clock tree with ODB-0370.
+     - Release 1.4 places no spare cells, so no spare flop reaches the scan scripts or the tree.
+     - Not applicable to this release. The scan-shift own check and sign-off's ``constrained`` check run on run r30's layout.
+   * - J2
+     - serious
+     - OpenSTA's model writer sets the derates aside, times only the late path and takes the clock pin's driver into no arc, so a model compared under its own conditions passes while the top sees it optimistic. An input check arc is one number, so the integrator cannot put the derates back.
+     - The figures of both models of each corner (late and early) come from the block's own timing under the sign-off constraints, with derates, uncertainty and the constraints' drivers and loads. The comparison times both models in a wrapper under the same drivers and loads and fails on any optimistic arc.
+     - ``make views`` on run r30's layout (model comparison, @ARCS@ arcs, none optimistic); ``make test-views`` (the comparison fails on a model with one hold arc made 0.5 ps optimistic).
+   * - J3
+     - serious
+     - Splitting the change since global route of the 200 worst routed endpoints into clock, wire and cell delay cannot find a cause, because endpoints picked by routed slack are those whose estimate erred optimistically.
+     - None in this release. No correlation of the global-route estimate against the extraction was made.
+     - Not covered.
+   * - J4
+     - serious
+     - Port budgets moved without redefining timer commands cannot be written, because the sign-off command's SDC helper renames those commands and latencies move within a stage.
+     - Dropped. ``constraints/flow.sdc`` stays as it is, and its figures match sign-off's, as run r13 showed.
+     - None.
+   * - J5
+     - serious
+     - ``make signoff`` runs the ``record`` check against ``runs/signoff.csv``, which holds the previous release's figures, so a clean release run whose cell area or power moved by more than 2% fails on the record alone.
+     - The mended RTL moves the synthesized cells by 0.5% (54,407 against 54,134). Run r30 was started against release 1.3's recorded figures, and its figures were recorded with ``signoff run --record`` afterwards.
+     - Run r30's ``record`` check (@RECORD@).

@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/clock_report.tcl
 
-load_stage_corners 9_eco
+load_stage_corners 9_eco_pins
 set ::clock_tree_built 1
 set report_dir $out_dir/reports
 file mkdir $report_dir

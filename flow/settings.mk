@@ -116,6 +116,11 @@ export FLOW_ECO_DELAY_SLOW := 25
 # converge)
 export FLOW_ECO_LOCAL_NETS := 300
 
+# A load on a failing path moves up its repeater tree to a driver within
+# 20 um when the signal's way through the buffers is 20 um longer.
+export FLOW_ECO_PIN_DIRECT := 20
+export FLOW_ECO_PIN_DETOUR := 20
+
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
 

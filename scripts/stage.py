@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--timeout", type=int, default=4 * 3600)
+    parser.add_argument("--handled", action="append", default=[],
+                        help="an error id, such as DRT-0218, that the stage's script catches and handles")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -91,6 +93,7 @@ def main():
     with open(args.log, errors="replace") as handle:
         text = handle.read()
     fatal = [line for line in text.splitlines() if any(pattern.search(line) for pattern in FATAL)]
+    fatal = [line for line in fatal if not any(f"[ERROR {error}]" in line for error in args.handled)]
     missing = [path for path in args.outputs if not os.path.isfile(path)]
     if status != 0 or fatal or missing:
         print(f"{args.name}: FAILED after {elapsed:.0f} s (exit {status})")

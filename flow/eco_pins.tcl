@@ -1,0 +1,139 @@
+# Loads moved up their repeater trees, on the routed database
+source flow/common.tcl
+source flow/clock_report.tcl
+
+load_stage_corners 9_eco
+set ::clock_tree_built 1
+set_parasitics
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  foreach corner {slow fast} { read_spef -corner $corner $::out_dir/$name.spef }
+}
+
+proc report_setup_hold {name} {
+  set timing $::out_dir/reports/${name}_timing.txt
+  report_tns -digits 1 > $timing
+  report_wns -digits 1 >> $timing
+  report_tns -min -digits 1 >> $timing
+  report_wns -min -digits 1 >> $timing
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::out_dir/reports/${name}_worst_paths.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::out_dir/reports/${name}_hold_paths.txt
+  puts "$name: [exec cat $timing]"
+}
+
+proc is_buffer {inst} {
+  string match "BUFx*" [[$inst getMaster] getName]
+}
+
+proc inst_distance {a b} {
+  set one [$a getBBox]
+  set two [$b getBBox]
+  set dx [expr {([$one xMin] + [$one xMax] - [$two xMin] - [$two xMax]) / 2.0}]
+  set dy [expr {([$one yMin] + [$one yMax] - [$two yMin] - [$two yMax]) / 2.0}]
+  expr {(abs($dx) + abs($dy)) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+extract 9_eco_pins_before
+read_sdc constraints/flow.sdc
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_pins_before.spef }
+report_setup_hold 9_eco_pins_before
+
+# Find the load pins on failing setup paths that a chain of buffers feeds
+# from far away while a net earlier in the chain passes close by. The
+# placement's repair buffers serve a cluster of loads, and a load that sits
+# beside the tree's driver can be reached through two or three buffers and
+# a detour of tens of um (run r30: the tx_merge data gate's enable, 260 ps).
+# Buffers do not invert, so every net of the chain carries the same value.
+set moves {}
+set loads {}
+set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+foreach end $paths {
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getNet] getSigType] eq "CLOCK"
+        || [string match "clknet*" [[$iterm getNet] getName]]} continue
+    set inst [$iterm getInst]
+    set key [$inst getName]/[[$iterm getMTerm] getName]
+    if {[is_buffer $inst] || [dict exists $moves $key]} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    # Walk up the chain, adding up the distance the signal travels from each
+    # earlier driver to the pin, and take the net with the longest detour
+    # against a short direct wire.
+    set best_net $net
+    set best_detour 0.0
+    set travelled [inst_distance $inst [$driver getInst]]
+    set below [$driver getInst]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set upper NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} { set upper [$input getNet] }
+      }
+      if {$upper eq "NULL"} break
+      set driver [$upper getFirstOutput]
+      if {$driver eq "NULL"} break
+      set travelled [expr {$travelled + [inst_distance $below [$driver getInst]]}]
+      set below [$driver getInst]
+      set direct [inst_distance $inst [$driver getInst]]
+      set detour [expr {$travelled - $direct}]
+      set added [expr {[dict exists $loads [$upper getName]] ? [dict get $loads [$upper getName]] : 0}]
+      if {$direct < $::env(FLOW_ECO_PIN_DIRECT) && $detour > $::env(FLOW_ECO_PIN_DETOUR) && $detour > $best_detour && $added < 4} {
+        set best_net $upper
+        set best_detour $detour
+        set best_direct $direct
+      }
+    }
+    if {$best_net ne $net} {
+      dict incr loads [$best_net getName]
+      dict set moves $key [list $iterm $net $best_net $best_detour $best_direct]
+    }
+  }
+}
+
+# Move them and route the nets that changed
+global_route -start_incremental
+set changed {}
+dict for {name move} $moves {
+  lassign $move iterm old new detour direct
+  $iterm disconnect
+  $iterm connect $new
+  dict set changed [$old getName] $old
+  dict set changed [$new getName] $new
+  puts [format "eco_pins: %s moved from %s to %s, %.1f um from its driver, a detour of %.1f um saved" \
+          $name [$old getName] [$new getName] $direct $detour]
+}
+puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
+global_route -end_incremental
+if {[dict size $changed] > 0} {
+  dict for {net_name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set drc $report_dir/9_eco_pins_drc.rpt
+  set_thread_count $::env(FLOW_ROUTE_THREADS)
+  detailed_route -output_drc $drc -verbose 1
+  set_thread_count $::env(FLOW_THREADS)
+  set handle [open $drc]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  if {$violations > 0 || ![design_is_routed]} { error "eco_pins: $violations routing violations after the moves" }
+  puts "eco_pins: [dict size $changed] changed nets routed alone"
+}
+
+save_stage 9_eco_pins
+check_antennas -report_file $report_dir/9_eco_pins_antenna.rpt
+extract 9_eco_pins
+report_setup_hold 9_eco_pins
