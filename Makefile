@@ -240,7 +240,8 @@ eco: route
 
 # loads on failing paths moved up their repeater trees
 eco-pins: eco
-	@$(call STAGE,9_eco_pins) --inputs flow/common.tcl flow/eco_pins.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb $(SDC) \
+	@$(call STAGE,9_eco_pins) --inputs flow/common.tcl flow/eco_pins.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb \
+	  $(FLOW_OUT)/reports/9_eco_summary.txt $(SDC) \
 	  --outputs $(FLOW_OUT)/9_eco_pins.odb -- $(ORFLOW) flow/eco_pins.tcl
 	@head -4 $(FLOW_OUT)/reports/9_eco_pins_timing.txt
 

@@ -2,7 +2,32 @@
 source flow/common.tcl
 source flow/clock_report.tcl
 
-load_stage_corners 9_eco
+# Start from the ECO round with the least total negative slack among those
+# whose worst slack is within FLOW_ECO_PIN_TIE of the best. A load move can
+# remove a round's worst path, and the ECO ranks its rounds by the worst
+# alone (run r30: round 3 at -25.4 ps kept over round 4 at -25.5 ps, though
+# round 4 failed on that one path only).
+set rounds {}
+set handle [open $out_dir/reports/9_eco_summary.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^round (\d+) worst (\S+) total (\S+)$} $line -> round worst total]} {
+    lappend rounds [list $round $worst $total]
+  }
+}
+close $handle
+if {![llength $rounds]} { error "eco_pins: no round in the ECO summary" }
+set best_worst [tcl::mathfunc::max {*}[lmap item $rounds { lindex $item 1 }]]
+set start ""
+foreach item $rounds {
+  lassign $item round worst total
+  if {$worst < $best_worst - $::env(FLOW_ECO_PIN_TIE)} continue
+  if {$start eq "" || $total > $start_total} {
+    set start $round
+    set start_total $total
+  }
+}
+puts "eco_pins: starting from ECO round $start (worst [lindex [lindex $rounds [expr {$start - 1}]] 1] ps, total $start_total ps)"
+load_stage_corners 9_eco_round$start
 set ::clock_tree_built 1
 set_parasitics
 set report_dir $out_dir/reports

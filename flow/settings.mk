@@ -120,6 +120,8 @@ export FLOW_ECO_LOCAL_NETS := 300
 # 20 um when the signal's way through the buffers is 20 um longer.
 export FLOW_ECO_PIN_DIRECT := 20
 export FLOW_ECO_PIN_DETOUR := 20
+# ECO rounds whose worst slacks lie within 1 ps are ranked by total negative slack
+export FLOW_ECO_PIN_TIE := 1.0
 
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
