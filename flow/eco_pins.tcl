@@ -142,8 +142,14 @@ dict for {name move} $moves {
 }
 puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
 global_route -end_incremental
+# Route every net again in detail on the kept guides. Routing the changed
+# nets alone works only in the session whose router routed the rest: from a
+# saved database the router takes every net again from its guides and runs
+# into the kept wires (run r30: 2.4 million violations halfway through the
+# first pass for 2 changed nets).
 if {[dict size $changed] > 0} {
-  dict for {net_name net} $changed {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -155,7 +161,7 @@ if {[dict size $changed] > 0} {
   set violations [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
   if {$violations > 0 || ![design_is_routed]} { error "eco_pins: $violations routing violations after the moves" }
-  puts "eco_pins: [dict size $changed] changed nets routed alone"
+  puts "eco_pins: every net routed again, no violation"
 }
 
 save_stage 9_eco_pins
