@@ -193,7 +193,7 @@ RTL, and no spare cells or clock input buffers.
      - serious
      - OpenSTA's model writer sets the derates aside, times only the late path and takes the clock pin's driver into no arc, so a model compared under its own conditions passes while the top sees it optimistic. An input check arc is one number, so the integrator cannot put the derates back.
      - The figures of both models of each corner (late and early) come from the block's own timing under the sign-off constraints, with derates, uncertainty and the constraints' drivers and loads. The comparison times both models in a wrapper under the same drivers and loads and fails on any optimistic arc.
-     - ``make views`` on run r30's layout (model comparison, @ARCS@ arcs, none optimistic); ``make test-views`` (the comparison fails on a model with one hold arc made 0.5 ps optimistic).
+     - ``make views`` on run r30's layout (model comparison, 339,444 arcs, none optimistic); ``make test-views`` on those views (the comparison fails on a model with one hold arc made 0.5 ps optimistic).
    * - J3
      - serious
      - Splitting the change since global route of the 200 worst routed endpoints into clock, wire and cell delay cannot find a cause, because endpoints picked by routed slack are those whose estimate erred optimistically.
@@ -207,5 +207,5 @@ RTL, and no spare cells or clock input buffers.
    * - J5
      - serious
      - ``make signoff`` runs the ``record`` check against ``runs/signoff.csv``, which holds the previous release's figures, so a clean release run whose cell area or power moved by more than 2% fails on the record alone.
-     - The mended RTL moves the synthesized cells by 0.5% (54,407 against 54,134). Run r30 was started against release 1.3's recorded figures, and its figures were recorded with ``signoff run --record`` afterwards.
-     - Run r30's ``record`` check (@RECORD@).
+     - None before run r30, which was started against release 1.3's recorded figures because no working-tree layout of the mended RTL existed to record first. Its figures were recorded with ``signoff run --record`` afterwards, so the next clean run compares with them.
+     - Run r30's ``record`` check failed on the wire length alone (1,065,246 um against 1,119,950, 4.9%).

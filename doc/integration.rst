@@ -5,14 +5,14 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r29, which
-is release 1.3, unless the text names another run. Run r29 is one
-``make signoff`` from a clean checkout of commit 5f295d8, and it passes
-sign-off (SIGNOFF PASS with no pending row). The worst setup slack is
-+5.5 ps at SS in the functional mode. Hold passes at every corner in both
-modes, with a worst slack of +10.2 ps at SS, +13.1 ps at TT and +8.6 ps at
-FF. The ``core_clk`` port registers clock within 39.4 ps of their mean
-arrival, against the 45.45 ps that sign-off allows.
+measured figure on this page comes from the final layout of run r30, which
+is release 1.4, unless the text names another run. Run r30 does not pass
+sign-off: one ``core_clk`` port register, ``u_tx_stamp.s1_data[128]``,
+clocks 64.3 ps before the port registers' mean arrival at SS, against the
+45.45 ps that sign-off allows, and the other 1,106 lie within it. The worst
+setup slack is +8.5 ps at SS in the functional mode. Hold passes at every
+corner in both modes, with a worst slack of +8.3 ps at SS, +9.8 ps at TT
+and +1.8 ps at FF.
 
 Building the views
 ------------------
@@ -191,45 +191,45 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 425.9 (357.4 to 543.1)
-     - 487.2 (416.6 to 608.0)
+     - 405.8 (338.4 to 450.8)
+     - 450.1 (385.8 to 493.3)
    * -
      -
      -
      - TT
-     - 311.4 (258.0 to 390.7)
-     - 344.1 (289.9 to 425.0)
+     - 296.2 (249.1 to 340.8)
+     - 321.0 (275.5 to 364.7)
    * -
      -
      -
      - FF
-     - 244.9 (200.1 to 302.6)
-     - 264.6 (219.9 to 322.1)
+     - 233.1 (198.5 to 276.8)
+     - 248.6 (213.7 to 291.8)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 113.8 (106.4 to 125.8)
-     - 154.3 (147.2 to 165.9)
+     - 109.3 (101.9 to 121.9)
+     - 143.7 (136.4 to 156.0)
    * -
      -
      -
      - TT
-     - 81.3 (75.5 to 90.1)
-     - 106.6 (101.0 to 115.0)
+     - 77.8 (72.5 to 86.3)
+     - 99.5 (94.3 to 107.8)
    * -
      -
      -
      - FF
-     - 63.3 (58.4 to 70.1)
-     - 79.9 (75.2 to 86.4)
+     - 60.2 (56.0 to 66.4)
+     - 75.0 (70.9 to 81.1)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-560.6 ps (415.0 to 673.7), against 487.2 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 124.9 to 203.0 ps after its own
+510.8 ps (440.0 to 605.8), against 450.1 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 103.2 to 149.1 ps after its own
 registers. The replay and receive delay memories (``u_replay``,
-``u_rx_delay``) stay closer to theirs, from 92.6 ps before to 21.0 ps after.
+``u_rx_delay``) stay closer to theirs, from 25.6 ps before to 6.5 ps after.
 The block's own timing covers these offsets. The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
@@ -389,7 +389,8 @@ of the block: a later setup, hold or latest figure, an earlier earliest
 figure, a wider range of insertion. ``make views`` fails when any margin is
 below -0.001 ps, the rounding of OpenSTA's single-precision delays.
 ``reports/model_compare.txt`` gives the lowest and highest margin of each
-port group at each corner. ``make test-views`` moves the hold arc of
+port group at each corner. On run r30's layout the comparison passed all
+339,444 arcs, with margins from 0.00 to 2.0 ps. ``make test-views`` moves the hold arc of
 ``e_rx_data[7]`` 0.5 ps to the optimistic side and checks that the
 comparison fails on that arc.
 

@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``forth_fec`` is the final layout of run r30, a new layout
+of the RTL with five receive and transmit rules mended, and views with a
+timing model that is nowhere optimistic against the block. **The block is
+not signed off on it.** Run r30 is a clean checkout of commit e01893b
+through detailed routing, continued in the same folder with the ECO of
+08b53dd and the load-move stage of 572bfab after the ECO stopped on faults
+of the flow that those commits mend. Its ``signoff run`` ended SIGNOFF FAIL
+with 26 checks passing: one port register clocks 64.3 ps before the mean at
+SS (45.53 ps at TT) against 45.45 ps, which stands in ``signoff/pending``,
+and the ``record`` check found the wire length 4.9% below release 1.3's
+figure. Release 1.3 remains the last signed-off layout.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A good flit that arrives right behind a failed copy of itself, and that
+  the reorder buffer drops because the failed copy still fills its slot,
+  now counts as missing, so the next stored flit ahead NAKs the gap with it
+  (for example NAK 423 for 2) instead of leaving it to the far end's replay
+  timer.
+- ``CNT_UNCORRECTABLE`` counts idle flits, flits of unknown type and flits
+  whose type field is damaged. They still never reach ``w_rx`` and never
+  act on the link.
+- ``w_tx_ready`` stays low while any marked flit waits for its resend, so a
+  NAK accepted during resends no longer lets a new flit in ahead of them.
+- The acknowledge state follows ``expected`` across a re-base, so no
+  ACK-only control flit is sent without cause after an initialization.
+- Requests after a core reset are exactly ``INIT_INTERVAL`` cycles apart
+  from the first.
+- The timing model is two Liberty files per corner, late and early, whose
+  figures come from the block's own timing under the sign-off constraints
+  (derates, uncertainty, and the drivers at the clock and input pins), with
+  an earliest clock-to-output for hold. ``make views`` fails when any arc
+  is optimistic, and ``make test-views`` shows it failing.
+- The ECO routes every net globally from the start, and in detail again,
+  when the router stops on guides that an incremental global route left
+  open (DRT-0218).
+- The interface specification states the register storage, the resets'
+  restart edges, the initialization timer, the link-state edges, the NAK
+  gap rule and the resend order as the block keeps them.
+
+Figures of run r30
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r30
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4 on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - +8.5 ps
+   * - Hold, func and shift
+     - slack at least 0
+     - +8.3 ps at SS, +9.8 ps at TT, +1.8 ps at FF
+   * - Output budgets
+     - slack at least 0
+     - +24.6 ps at SS
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - missed: 64.3 ps at SS, 45.53 ps at TT
+   * - Clock slew at TT
+     - at most 60 ps
+     - 42.6 ps
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.00%
+   * - Power
+     - none
+     - 152.8 mW (109.4 mW in the memories, an estimate)
+
+
 Release 1.3
 -----------
 

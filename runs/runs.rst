@@ -355,6 +355,18 @@ of routing.
      - 54,134
      - 72,120 (sign-off's placed_cells)
 
+   * - r30
+     - clean checkout of e01893b to detailed route, then the ECO of 08b53dd and the flow of 572bfab in the same folder
+     - GDS, whole sign-off run: SIGNOFF FAIL on the port-register spread (64.3 ps) and the record (26 passed)
+     - +8.5
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,754
+     - 54,407
+     - 71,009 (sign-off's placed_cells)
+
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
 
@@ -402,3 +414,6 @@ Records
   hold checks on the ECO's clock moves.
 - ``r29_clean_signoff.rst``: run r29, a clean checkout of 5f295d8 through
   ``make signoff``, the layout of release 1.3.
+- ``r30_mended_rtl.rst``: the five mended rules and their tests, and run
+  r30, their new layout: an ECO stopped by open guides, a load moved up its
+  repeater tree, the layout of release 1.4.
