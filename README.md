@@ -63,7 +63,7 @@ views, so those figures are estimates, as is the power of the memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,056 s through `.ci/run` in a clean clone with an empty HOME at commit 08b53dd, beside a layout run. |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 900 s through `.ci/run` in a clean clone with an empty HOME at commit be5bb50. |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco-pins`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, the load moves on its failing paths, fill and final views, and the GDS. |
@@ -130,7 +130,7 @@ Closed, on release 1.4's layout (run r30) unless said otherwise:
   optimistic, and `make test-views` shows the comparison failing on a
   model with one hold arc made 0.5 ps optimistic.
 - CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit 08b53dd, in 1,056 s beside the layout run.
+  empty HOME at commit be5bb50, in 900 s.
 - No ECO patch or metal-change script of an earlier release is left over:
   the routed ECO and the load moves are flow stages that `make` runs.
 
