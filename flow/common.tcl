@@ -37,6 +37,26 @@ proc load_stage_corners {name} {
   read_db $::out_dir/$name.odb
 }
 
+# Signals on FLOW_MIN_LAYER to FLOW_MAX_LAYER and clocks from
+# FLOW_CLOCK_MIN_LAYER, with the global router's capacity adjustment.
+proc set_routing_rules {} {
+  set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+    -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+  set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
+}
+
+# Extract the routed wires, write them as NAME.spef and read them at both
+# corners.
+proc extract {name} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  foreach corner {slow fast} { read_spef -corner $corner $::out_dir/$name.spef }
+}
+
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.

@@ -14,16 +14,7 @@ set dont_use {}
 foreach pattern $::env(FLOW_DONT_USE) { lappend dont_use {*}[get_lib_cells -quiet */$pattern] }
 set_dont_use $dont_use
 
-define_process_corner -ext_model_index 0 X
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
-
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::out_dir/$name.spef
-  foreach corner {slow fast} { read_spef -corner $corner $::out_dir/$name.spef }
-}
+set_routing_rules
 
 proc report_eco {name} {
   set timing $::out_dir/reports/${name}_timing.txt

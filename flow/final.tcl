@@ -29,10 +29,7 @@ write_verilog $out_dir/final.v -remove_cells $physical_only
 write_def $out_dir/final.def
 
 # extract and time
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }
+extract final
 
 # The flow's constraints, read on the extracted wires as sign-off reads
 # them: the port budgets refer to the register that sign-off picks at the

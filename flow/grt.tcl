@@ -17,9 +17,7 @@ file mkdir $report_dir
 # Route signals on M2 to M7 and clocks on M4 to M7. On M2 and M3 the clock
 # wires' resistance moved the arrivals from the tree's estimate by enough to
 # open about 100 ps of hold misses at the fast corner.
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) $::env(FLOW_LAYER_ADJUST)
+set_routing_rules
 
 # Keep the result when overflow remains, so that the congestion report can
 # be read. The extra rip-up passes take about a minute each on this block and

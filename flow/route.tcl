@@ -7,8 +7,7 @@ file mkdir $report_dir
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 
 # Route on the global route's guides, M2 to M7.
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+set_routing_rules
 set start [clock seconds]
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
   -save_guide_updates -verbose 1
