@@ -129,6 +129,7 @@ help:
 	@echo "make cts | grt | route | final | gds"
 	@echo "make signoff      the flow to GDS, the sign-off command and the own checks"
 	@echo "make early        sign-off's early check on the placed database"
+	@echo "make correlate    the global route's estimate against the routed extraction"
 	@echo "make model        the Murphi protocol models (needs rumur)"
 	@echo "make ci           the test command of continuous integration"
 
@@ -204,6 +205,28 @@ report: place
 	@$(call STAGE,5_report) --inputs flow/report.tcl $(FLOW_OUT)/5_place.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/reports/5_place_summary.txt -- $(ORFLOW) flow/report.tcl
 	@head -8 $(FLOW_OUT)/reports/5_place_summary.txt
+
+# The global route's estimate and the extraction of the same routed netlist,
+# at every endpoint, from the stage databases in FLOW_OUT. FLOW_OUT is only
+# read, so it can be another run's folder.
+CORRELATE_OUT ?= build/correlate
+CORRELATE_SAY = tee $(CORRELATE_OUT)/$(1).log | sed -un '/^correlate/p; /ERROR/p; /^Error/p; /Traceback/,$$p'
+CORRELATE_SESSION = CORRELATE_SESSION=$(1) CORRELATE_OUT=$(CORRELATE_OUT) CORRELATE_PYTHON=$(PYTHON) \
+  $(ORFLOW) flow/correlate.tcl 2>&1 | $(call CORRELATE_SAY,$(1))
+
+.PHONY: correlate
+correlate:
+	@for input in $(FLOW_OUT)/7_grt.odb $(FLOW_OUT)/8_route.odb $(FLOW_SS_LIBS) $(FLOW_REPAIR_LIBS) $(FLOW_FF_LIBS) $(FLOW_MACRO_LIBS); do \
+	  [ -f $$input ] || { echo "correlate: $$input is missing"; exit 1; }; \
+	done
+	@rm -rf $(CORRELATE_OUT) && mkdir -p $(CORRELATE_OUT)
+	@start=$$SECONDS; \
+	$(ORPY) scripts/correlate.py netlist $(FLOW_OUT)/7_grt.odb $(FLOW_OUT)/8_route.odb $(CORRELATE_OUT)/netlist.txt \
+	  2>&1 | $(call CORRELATE_SAY,netlist); \
+	$(call CORRELATE_SESSION,estimate); \
+	$(call CORRELATE_SESSION,routed); \
+	$(PYTHON) scripts/correlate.py report $(CORRELATE_OUT) 2>&1 | tee $(CORRELATE_OUT)/report.log; \
+	echo "correlate: $(FLOW_OUT) done in $$((SECONDS - start)) s, summary in $(CORRELATE_OUT)/summary.txt"
 
 .PHONY: cts grt
 

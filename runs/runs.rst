@@ -417,3 +417,6 @@ Records
 - ``r30_mended_rtl.rst``: the five mended rules and their tests, and run
   r30, their new layout: an ECO stopped by open guides, a load moved up its
   repeater tree, the layout of release 1.4.
+- ``r30_correlation.rst``: run r30's global-route estimate against its
+  routed extraction at every endpoint, the clock nets' share, and the wires
+  layer by layer.

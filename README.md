@@ -73,6 +73,7 @@ views, so those figures are estimates, as is the power of the memories.
 | `make model` | The Murphi protocol models (needs `rumur`, outside CI). |
 | `make views` | The hand-off views from the final database: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC and the pin order, under `build/views/` (see `doc/integration.rst`). It fails when any arc of a model is optimistic against the block. |
 | `make test-views` | Shows the model comparison failing on a model with one arc made optimistic. |
+| `make correlate` | Times the routed netlist at every endpoint with the global route's estimate, with the routed extraction, and with the extracted clock nets alone in the estimate, and compares the global route's segments with the routed wires layer by layer. It only reads the stage databases in `FLOW_OUT`, which can be another run's folder, and writes `build/correlate/summary.txt` in about 8 minutes (outside CI, see `runs/r30_correlation.rst`). |
 
 Each stage is redone only when the content of its inputs changes. Use
 `make -o STAGE TARGET` to restart from a saved stage without checking the
