@@ -41,7 +41,10 @@ and sign-off read them, and kept while the parasitics change.
      - -7.9 / -73.4
 
 The first and last rows are the figures that the stage reports of run r30
-give for the global route and for the ECO's first extraction.
+give for the global route and for the ECO's first extraction. The script
+reads the constraints on the final estimate, while the global route stage
+reads them before its repairs, which can move the port budgets a little. In
+run r30 the two gave the same figures.
 
 Reading the estimate back
 -------------------------
@@ -179,7 +182,11 @@ offset in whichever direction it was picked::
 
 Eight of the nine worst routed endpoints are the window's slot registers
 (``u_window.nak_slot_wrap`` at -54.8 ps routed, +8.5 ps in the estimate),
-and at each of them the data nets' share is 31 to 68 ps.
+and at each of them the data nets' share is 31 to 68 ps. On the routed
+worst path the first two nets after the launching register, driven by an
+x1 register output and an x1 inverter, are extracted 26% and 35% above
+their estimate (``_02691_`` 12.6 against 10.0 fF, ``_26626_`` 7.1 against
+5.2 fF).
 
 The clock nets' share and the data nets' share
 ----------------------------------------------
@@ -389,16 +396,20 @@ clock arrives about 31 ps later at SS, which costs little on register paths
 and moves the setup of memory pins, output ports and clock gate enables by
 9 to 16 ps either way.
 
-The data nets' share averages zero, and the figures point to the route of
-each net rather than to a layer value: the routed wires take other layers
-and twice the vias, and per-net capacitance departs from the estimate by a
-factor of 0.25 to 1.22 between the 5th and 95th percentiles. A global route
-of every net from the start on the routed database, with its wires dropped
-in the session, differed from the stage's own global route by an SD of 10.8
-ps per setup endpoint (mean +0.1 ps, WNS -38.8 against -0.5 ps), so two
-global routes of one netlist disagree nearly as much as the estimate and the
-extraction. Timed as the stage times it, that route read an SD of 17.3 ps
-against the extraction, where the stage's own read 14.2 ps.
+The data nets' share averages zero, so the differences in the layer values
+(the estimate's M2 resistance above the extraction's, its capacitance per um
+below it on every layer) do not add up to an offset there. Its spread goes
+with the route of each net: the routed wires take other layers and twice
+the vias, and per-net capacitance departs from the estimate by a factor of
+0.25 to 1.22 between the 5th and 95th percentiles. The script's path for a
+routed netlist that differs from the global route's was also run once by
+hand on run r30: a global route of every net from the start on the routed
+database, with its wires dropped in the session. It differed from the
+stage's own global route by an SD of 10.8 ps per setup endpoint (mean +0.1
+ps, WNS -38.8 against -0.5 ps), so two global routes of one netlist
+disagree nearly as much as the estimate and the extraction. Timed as the
+stage times it, that route read an SD of 17.3 ps against the extraction,
+where the stage's own read 14.2 ps.
 
 Not checked
 -----------

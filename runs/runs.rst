@@ -420,3 +420,5 @@ Records
 - ``r30_correlation.rst``: run r30's global-route estimate against its
   routed extraction at every endpoint, the clock nets' share, and the wires
   layer by layer.
+- ``r31_correlation.rst``: the same comparison on run r31's global route
+  and routed databases.
