@@ -197,8 +197,8 @@ RTL, and no spare cells or clock input buffers.
    * - J3
      - serious
      - Splitting the change since global route of the 200 worst routed endpoints into clock, wire and cell delay cannot find a cause, because endpoints picked by routed slack are those whose estimate erred optimistically.
-     - None in this release. No correlation of the global-route estimate against the extraction was made.
-     - Not covered.
+     - ``make correlate`` times one routed netlist at every endpoint with the global route's estimate, with the routed extraction and with the extracted clock nets alone in the estimate, and compares the global route's segments with the routed wires layer by layer.
+     - Runs r30 and r31 (``runs/r30_correlation.rst``, ``runs/r31_correlation.rst``): no offset over every endpoint (setup mean -0.3 and -0.1 ps, SD 14.4 and 14.0 ps), the estimate's clock about 30 ps later at SS, and the worst routed endpoints optimistic in the estimate by selection.
    * - J4
      - serious
      - Port budgets moved without redefining timer commands cannot be written, because the sign-off command's SDC helper renames those commands and latencies move within a stage.

@@ -215,6 +215,11 @@ After the tree is built, the flow puts BUFx2 cells ahead of each gate's clock
 pin until its registers' mean arrival at the slow corner is within 10 ps of
 the ungated registers' mean. A later gate clock also eases the gating checks.
 
+The tree builder can also leave a register on a branch net beside the
+branch's own buffers, where it is clocked a leaf buffer's delay (about 60 ps
+at SS) ahead of the registers around it. After the tree is built, the flow
+moves each such register to the nearest leaf buffer below that branch.
+
 The SRAM clock pins are taken off the clock before the tree, because the
 tree builder would otherwise give them a tree of their own, clocked well
 ahead of the registers around them. Each bank then gets a clock branch of its

@@ -59,9 +59,9 @@ pins, and checks the result against the estimate itself::
 
     estimate written, its pin capacitance put back, and read again, against the estimate itself: -0.004 ps on average, at most 0.232 ps apart
 
-It fails above 1 ps. ``read_spef`` also drops the parasitics of every net
-that the file does not hold (a file of the clock nets alone left 70,244
-drivers without parasitics), so the clock case is one file: the estimate
+It fails above 1 ps. Read over the estimate, ``read_spef`` leaves every net
+that the file does not hold without parasitics (a file of the clock nets
+alone left 70,244 drivers without parasitics), so the clock case is one file: the estimate
 with each clock net's extracted network in its place, its coupling grounded
 on the clock net as OpenSTA grounds it. The script checks that in this
 timing every clock net carries its extracted wire capacitance and every
