@@ -117,72 +117,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -balance_levels -apply_ndr none
 puts "cts: tree built in [elapsed $start] s"
 
-# Hang each register that the tree builder left on a branch net, beside the
-# branch's own buffers, on the nearest leaf buffer below that net. In run r30
-# u_tx_stamp.s1_data[128], a w_ port register, sat alone on the net of a
-# fifth-level buffer, a leaf buffer's delay ahead of every other register, and
-# sign-off read its clock 64.3 ps before the port registers' mean at the slow
-# corner, where 45.5 ps (5% of the period) are allowed.
-proc leaf_buffers_below {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match clkbuf_* [$inst getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      set branch 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} { set branch 1 }
-      }
-      if {$branch} { lappend queue $output } else { lappend leaves $inst }
-    }
-  }
-  return $leaves
-}
-
-proc hang_branch_registers {} {
-  set moved {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set registers {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match clkbuf_* [$inst getName]]} {
-        incr buffers
-      } elseif {[is_register $inst]} {
-        lappend registers $iterm
-      }
-    }
-    if {!$buffers || ![llength $registers]} continue
-    set leaves [leaf_buffers_below $net]
-    if {![llength $leaves]} continue
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      set best {}
-      set nearest Inf
-      foreach leaf $leaves {
-        lassign [$leaf getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest} { set nearest $distance; set best $leaf }
-      }
-      $iterm disconnect
-      $iterm connect [[$best findITerm Y] getNet]
-      lappend moved "[[$iterm getInst] getName] from [$net getName] to [$best getName]"
-    }
-  }
-  return $moved
-}
-
+# Hang registers left on branch nets on leaves
 set moved [hang_branch_registers]
 puts "cts: [llength $moved] registers moved from branch nets to leaves"
-foreach line $moved { puts "  $line" }
+foreach move $moved {
+  lassign $move name old new
+  puts "  $name from [$old getName] to [$new getName]"
+}
 
 # Propagate the clocks to measure the tree.
 set_propagated_clock [all_clocks]

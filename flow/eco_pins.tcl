@@ -131,6 +131,15 @@ dict for {name move} $moves {
   puts [format "eco_pins: %s moved from %s to %s, %.1f um from its driver, a detour of %.1f um saved" \
           $name [$old getName] [$new getName] $direct $detour]
 }
+
+# Hang registers left on branch nets on leaves. The tree stage does this
+# too, so only a tree built before it did gets a move here (run r30).
+foreach move [hang_branch_registers] {
+  lassign $move name old new
+  dict set changed [$old getName] $old
+  dict set changed [$new getName] $new
+  puts "eco_pins: $name clock moved from [$old getName] to [$new getName]"
+}
 puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
 global_route -end_incremental
 # Route every net again in detail on the kept guides. Routing the changed
