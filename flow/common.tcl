@@ -57,6 +57,70 @@ proc extract {name} {
   foreach corner {slow fast} { read_spef -corner $corner $::out_dir/$name.spef }
 }
 
+# Give each pin of the nets a guide on its own layer and the one above in
+# every GCell that the pin reaches. A pin across a GCell edge can have its
+# access point outside the guides that the incremental global route keeps,
+# and the detailed router then stops with DRT-0218 before routing anything
+# (runs r30 and r31: a hold buffer's input on scan net _06245_).
+proc gcell_spans {lines low high limit} {
+  set spans {}
+  set index [expr {max(0, [lsearch -bisect -integer $lines $low])}]
+  for {} {$index < [llength $lines]} {incr index} {
+    set start [lindex $lines $index]
+    if {$start >= $high} break
+    set end [expr {$index + 1 < [llength $lines] ? [lindex $lines [expr {$index + 1}]] : $limit}]
+    lappend spans [list $start $end]
+  }
+  return $spans
+}
+
+proc cover_pins_with_guides {nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set added 0
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] {
+      set layer NULL
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {$layer eq "NULL"} { set layer [$shape getTechLayer] }
+        }
+      }
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+      set pin [$iterm getBBox]
+      foreach xspan [gcell_spans $xs [$pin xMin] [$pin xMax] [$die xMax]] {
+        foreach yspan [gcell_spans $ys [$pin yMin] [$pin yMax] [$die yMax]] {
+          lassign $xspan x0 x1
+          lassign $yspan y0 y1
+          set covered 0
+          foreach guide $guides {
+            lassign $guide name gx0 gy0 gx1 gy1
+            if {$name eq [$layer getName] && $gx0 <= $x0 && $gy0 <= $y0 && $gx1 >= $x1 && $gy1 >= $y1} { set covered 1 }
+          }
+          if {$covered} continue
+          foreach level [list $layer $above] {
+            if {$level eq "NULL"} continue
+            odb::dbGuide_create $net $level $level [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            lappend guides [list [$level getName] $x0 $y0 $x1 $y1]
+            incr added
+          }
+        }
+      }
+    }
+  }
+  return $added
+}
+
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.

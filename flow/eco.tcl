@@ -361,6 +361,7 @@ for {set round 1} {$round <= $::env(FLOW_ECO_ROUNDS)} {incr round} {
   # violation or stops with an error, routes every net again in detail on
   # the kept guides.
   global_route -end_incremental
+  puts "eco: round $round, [cover_pins_with_guides [dict values $changed]] guides added at pins"
   set drc $report_dir/9_eco_drc_round$round.rpt
   set local [expr {[dict size $changed] <= $::env(FLOW_ECO_LOCAL_NETS)}]
   set_thread_count $::env(FLOW_ROUTE_THREADS)

@@ -142,6 +142,7 @@ foreach move [hang_branch_registers] {
 }
 puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
 global_route -end_incremental
+puts "eco_pins: [cover_pins_with_guides [dict values $changed]] guides added at pins"
 # Route every net again in detail on the kept guides. Routing the changed
 # nets alone works only in the session whose router routed the rest: from a
 # saved database the router takes every net again from its guides and runs
