@@ -190,7 +190,7 @@ proc leaf_buffers_below {net} {
   return $leaves
 }
 
-proc hang_branch_registers {} {
+proc hang_branch_registers {{apply 1}} {
   set moved {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -218,8 +218,10 @@ proc hang_branch_registers {} {
         if {$distance < $nearest} { set nearest $distance; set best $leaf }
       }
       set leaf [[$best findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $leaf
+      if {$apply} {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
       lappend moved [list [[$iterm getInst] getName] $net $leaf]
     }
   }

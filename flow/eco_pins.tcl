@@ -133,12 +133,74 @@ dict for {name move} $moves {
 }
 
 # Hang registers left on branch nets on leaves. The tree stage does this
-# too, so only a tree built before it did gets a move here (run r30).
-foreach move [hang_branch_registers] {
+# too, so only a tree built before it did gets a move here (run r30). An
+# input that the later clock leaves short of the hold margin gets delay
+# buffers at its pin, as the ECO places them, counted from its slack and the
+# clock's shift at the fast corner before the move (in run r30's layout the
+# move alone left the scan input of u_tx_stamp.s1_data[128] at -6.7 ps).
+set plans {}
+foreach move [hang_branch_registers 0] {
+  lassign $move name old new
+  set inst [$block findInst $name]
+  set clock_pin [get_pins "$name/CLK"]
+  set sibling {}
+  foreach iterm [$new getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      set sibling [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      break
+    }
+  }
+  set shift 0.0
+  if {$sibling ne ""} {
+    set shift [expr {[lindex [dict get [arrivals [list $sibling]] fast] 0] - [lindex [dict get [arrivals [list $clock_pin]] fast] 0]}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    set hold [expr {[get_property $pin slack_min] - $shift}]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $::env(FLOW_ECO_HOLD_MARGIN)} continue
+    set count [expr {int(ceil(($::env(FLOW_ECO_HOLD_MARGIN) - $hold) / $::env(FLOW_ECO_DELAY_FAST)))}]
+    if {$setup < $::env(FLOW_ECO_SETUP_MARGIN) + $count * $::env(FLOW_ECO_DELAY_SLOW)} {
+      puts [format "eco_pins: %s hold %.1f ps after the move, no setup slack for %d delay buffers (%.1f ps)" [get_full_name $pin] $hold $count $setup]
+      continue
+    }
+    lappend plans [list $iterm $pin $count $hold $setup]
+  }
+}
+
+set clock_moves [hang_branch_registers]
+foreach move $clock_moves {
   lassign $move name old new
   dict set changed [$old getName] $old
   dict set changed [$new getName] $new
   puts "eco_pins: $name clock moved from [$old getName] to [$new getName]"
+}
+
+set delays 0
+foreach plan $plans {
+  lassign $plan iterm pin count hold setup
+  set net [$iterm getNet]
+  dict set changed [$net getName] $net
+  for {set index 1} {$index <= $count} {incr index} {
+    insert_buffer -buffer_cell $::env(FLOW_DELAY_BUFFER) -load_pins $pin -buffer_name eco_pins_hold_[incr delays]
+    set added [$iterm getNet]
+    dict set changed [$added getName] $added
+  }
+  puts [format "eco_pins: %s hold %.1f ps after the move, setup %.1f ps, %d delay buffers" [get_full_name $pin] $hold $setup $count]
+}
+if {$delays} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_pins_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  check_placement -verbose
 }
 puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
 global_route -end_incremental
