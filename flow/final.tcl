@@ -7,6 +7,33 @@ set ::clock_tree_built 1
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+# Swap the drivers of pins over the slew limit on the extracted wires to the
+# SLVT flavour of the same cell. The flavours share one footprint and pin
+# layout, so the routing stands. The load moves route every net again after
+# the ECO's last repair, and in run r33 a 38-load net driven by an LVT BUFx10
+# read 321.4 ps at FF at one pin against 320 ps.
+extract final_routed
+read_sdc constraints/flow.sdc
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/final_routed.spef }
+report_check_types -max_slew -violators -digits 2 > $report_dir/final_routed_slew.txt
+set handle [open $report_dir/final_routed_slew.txt]
+set swapped {}
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+  set driver [[[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $swapped [$inst getName]] || ![regsub {_(R|L)$} $master _SL faster]} continue
+  set target [[ord::get_db] findMaster $faster]
+  if {$target eq "NULL"} continue
+  $inst swapMaster $target
+  dict set swapped [$inst getName] "$master to $faster for $name"
+}
+close $handle
+dict for {name change} $swapped { puts "final: $name swapped from $change" }
+puts "final: [dict size $swapped] drivers swapped to SLVT for slew"
+
 # Fill the rows. Filler cells carry no pins, so the routing stands.
 filler_placement $::env(FLOW_FILL_CELLS)
 global_connect
