@@ -270,7 +270,7 @@ eco-pins: eco
 
 # fill, netlist, DEF, parasitics and final timing
 final: eco-pins
-	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco_pins.odb $(SDC) \
+	@$(call STAGE,final) --inputs flow/common.tcl flow/final.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco_pins.odb $(FLOW_OUT)/9_eco_pins.spef $(SDC) \
 	  --outputs $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef \
 	  -- $(ORFLOW) flow/final.tcl
 	@$(CHECK_WITHDRAWN) $(FLOW_OUT)/final.v

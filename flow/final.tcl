@@ -11,10 +11,11 @@ file mkdir $report_dir
 # SLVT flavour of the same cell. The flavours share one footprint and pin
 # layout, so the routing stands. The load moves route every net again after
 # the ECO's last repair, and in run r33 a 38-load net driven by an LVT BUFx10
-# read 321.4 ps at FF at one pin against 320 ps.
-extract final_routed
+# read 321.4 ps at FF at one pin against 320 ps. The wires are those that
+# the load-move stage extracted, since an extraction here would drop the
+# router's patch shapes from the saved database.
 read_sdc constraints/flow.sdc
-foreach corner {slow fast} { read_spef -corner $corner $out_dir/final_routed.spef }
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_pins.spef }
 report_check_types -max_slew -violators -digits 2 > $report_dir/final_routed_slew.txt
 set handle [open $report_dir/final_routed_slew.txt]
 set swapped {}
