@@ -5,14 +5,14 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r30, which
-is release 1.4, unless the text names another run. Run r30 does not pass
-sign-off: one ``core_clk`` port register, ``u_tx_stamp.s1_data[128]``,
-clocks 64.3 ps before the port registers' mean arrival at SS, against the
-45.45 ps that sign-off allows, and the other 1,106 lie within it. The worst
-setup slack is +8.5 ps at SS in the functional mode. Hold passes at every
-corner in both modes, with a worst slack of +8.3 ps at SS, +9.8 ps at TT
-and +1.8 ps at FF.
+measured figure on this page comes from the final layout of run r33, which
+is release 1.4, unless the text names another run. Run r33 passes
+sign-off. The worst setup slack is +7.7 ps at SS in the functional mode.
+Hold passes at every corner in both modes, with a worst slack of +12.5 ps
+at SS, +11.6 ps at TT and +0.4 ps at FF. The clock arrival table, the
+memory offsets and the model comparison below are still those of run
+r30's views, because the views of run r33 were being made when this page
+was written.
 
 Building the views
 ------------------

@@ -4,17 +4,17 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of ``forth_fec`` is the final layout of run r30, a new layout
+Release 1.4 of ``forth_fec`` is the final layout of run r33, a new layout
 of the RTL with five receive and transmit rules mended, and views with a
-timing model that is nowhere optimistic against the block. **The block is
-not signed off on it.** Run r30 is a clean checkout of commit e01893b
-through detailed routing, continued in the same folder with the ECO of
-08b53dd and the load-move stage of 572bfab after the ECO stopped on faults
-of the flow that those commits mend. Its ``signoff run`` ended SIGNOFF FAIL
-with 26 checks passing: one port register clocks 64.3 ps before the mean at
-SS (45.53 ps at TT) against 45.45 ps, which stands in ``signoff/pending``,
-and the ``record`` check found the wire length 4.9% below release 1.3's
-figure. Release 1.3 remains the last signed-off layout.
+timing model that is nowhere optimistic against the block. Its ``signoff
+run`` ended SIGNOFF PASS with 28 checks passing and no pending row, and the own
+checks passed 6 of 6. Run r33 is not one ``make signoff`` from a clean
+checkout. It reused run r30's databases through the ECO (a clean checkout
+of commit e01893b through detailed routing, continued in the same folder
+with the ECO of 08b53dd) and ran the load-move stage, the final stage, GDS
+and sign-off of commit e2c3afd on them with ``make -o eco signoff``. Run
+r31, a clean checkout with the tree stage's register move, stopped in its
+ECO (``runs/r33_port_register.rst``).
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -41,11 +41,23 @@ Changes from release 1.3
 - The ECO routes every net globally from the start, and in detail again,
   when the router stops on guides that an incremental global route left
   open (DRT-0218).
+- The clock tree stage moves any register that the tree builder left on a
+  branch net to the nearest leaf buffer below it, and the load-move stage
+  does the same on a layout built without it, with delay buffers at an
+  input whose hold the later clock would cost.
+- After each incremental global route, the ECO and the load-move stage give
+  every pin of a changed net guides in each GCell that it reaches, so that
+  the router no longer stops on open guides (DRT-0218) at a pin across a
+  GCell edge.
+- The final stage swaps the driver of a pin over the slew limit to the SLVT
+  flavour of the same cell.
+- ``make correlate`` compares the global route's estimate with the routed
+  extraction at every endpoint.
 - The interface specification states the register storage, the resets'
   restart edges, the initialization timer, the link-state edges, the NAK
   gap rule and the resend order as the block keeps them.
 
-Figures of run r30
+Figures of run r33
 ~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -53,7 +65,7 @@ Figures of run r30
 
    * - Figure
      - Bound
-     - Run r30
+     - Run r33
    * - Throughput, transmit and receive
      - at least 256 Gb/s
      - 265.1 Gb/s
@@ -62,19 +74,22 @@ Figures of run r30
      - 6, 17 and 4 on the RTL and on the final netlist
    * - Setup, func, SS
      - slack at least 0
-     - +8.5 ps
+     - +7.7 ps
    * - Hold, func and shift
      - slack at least 0
-     - +8.3 ps at SS, +9.8 ps at TT, +1.8 ps at FF
+     - +12.5 ps at SS, +11.6 ps at TT, +0.4 ps at FF
    * - Output budgets
      - slack at least 0
-     - +24.6 ps at SS
+     - +19.3 ps at SS
    * - Port-register skew
      - 5% of the period (45.5 ps) from the mean
-     - missed: 64.3 ps at SS, 45.53 ps at TT
+     - 40.1 ps at SS, 41.7 ps at TT, 41.1 ps at FF
    * - Clock slew at TT
      - at most 60 ps
-     - 42.6 ps
+     - 28.0 ps
+   * - Data slew
+     - at most 320 ps
+     - 319.8 ps at FF
    * - Static IR drop
      - at most 2.5% per rail
      - 1.00%

@@ -366,6 +366,39 @@ of routing.
      - 35,754
      - 54,407
      - 71,009 (sign-off's placed_cells)
+   * - r31
+     - clean checkout of b698a6c; the ECO continued with e7534a5
+     - ECO, first round: DRT-0218, then a crash in the second round; with e7534a5 killed for memory in the first
+     - -57.0 (ECO round 1)
+     - -1,455.5
+     - -56.8 (FF)
+     - 0
+     - 0 (router, detailed route)
+     - not read
+     - 54,389
+     - not read
+   * - r32
+     - run r30's databases through the ECO, then the flow of 70bf527 (``make -o eco signoff``)
+     - GDS, whole sign-off run: SIGNOFF FAIL on hold at FF (26 passed)
+     - +8.8
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,755
+     - 54,389
+     - 71,009 (sign-off's placed_cells)
+   * - r33
+     - run r30's databases through the ECO, then the flow of e2c3afd (``make -o eco signoff``)
+     - GDS, whole sign-off run: SIGNOFF PASS, 28 passed, no pending row
+     - +7.7
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0 (router), none in the sign-off deck's sampled windows
+     - 35,755
+     - 54,389
+     - 71,011 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -422,3 +455,7 @@ Records
   layer by layer.
 - ``r31_correlation.rst``: the same comparison on run r31's global route
   and routed databases.
+- ``r33_port_register.rst``: the port register that the tree builder left
+  on a branch net; run r31, a clean checkout with the tree stage's move,
+  stopped in its ECO; runs r32 and r33, the move on run r30's ECO database,
+  the layout of release 1.4.
