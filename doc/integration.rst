@@ -9,10 +9,7 @@ measured figure on this page comes from the final layout of run r33, which
 is release 1.4, unless the text names another run. Run r33 passes
 sign-off. The worst setup slack is +7.7 ps at SS in the functional mode.
 Hold passes at every corner in both modes, with a worst slack of +12.5 ps
-at SS, +11.6 ps at TT and +0.4 ps at FF. The clock arrival table, the
-memory offsets and the model comparison below are still those of run
-r30's views, because the views of run r33 were being made when this page
-was written.
+at SS, +11.6 ps at TT and +0.4 ps at FF.
 
 Building the views
 ------------------
@@ -191,45 +188,45 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 405.8 (338.4 to 450.8)
-     - 450.1 (385.8 to 493.3)
+     - 406.4 (352.0 to 451.3)
+     - 450.6 (394.4 to 493.8)
    * -
      -
      -
      - TT
-     - 296.2 (249.1 to 340.8)
-     - 321.0 (275.5 to 364.7)
+     - 296.6 (254.8 to 340.8)
+     - 321.4 (278.7 to 364.7)
    * -
      -
      -
      - FF
-     - 233.1 (198.5 to 276.8)
-     - 248.6 (213.7 to 291.8)
+     - 233.5 (198.9 to 276.9)
+     - 248.9 (214.0 to 292.0)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 109.3 (101.9 to 121.9)
-     - 143.7 (136.4 to 156.0)
+     - 109.4 (102.1 to 121.9)
+     - 143.8 (136.5 to 156.0)
    * -
      -
      -
      - TT
-     - 77.8 (72.5 to 86.3)
+     - 77.9 (72.6 to 86.3)
      - 99.5 (94.3 to 107.8)
    * -
      -
      -
      - FF
-     - 60.2 (56.0 to 66.4)
-     - 75.0 (70.9 to 81.1)
+     - 60.2 (56.1 to 66.4)
+     - 75.1 (71.0 to 81.1)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-510.8 ps (440.0 to 605.8), against 450.1 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 103.2 to 149.1 ps after its own
+510.1 ps (440.0 to 603.9), against 450.6 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 101.5 to 147.2 ps after its own
 registers. The replay and receive delay memories (``u_replay``,
-``u_rx_delay``) stay closer to theirs, from 25.6 ps before to 6.5 ps after.
+``u_rx_delay``) stay closer to theirs, from 26.3 ps before to 5.7 ps after.
 The block's own timing covers these offsets. The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
@@ -389,7 +386,7 @@ of the block: a later setup, hold or latest figure, an earlier earliest
 figure, a wider range of insertion. ``make views`` fails when any margin is
 below -0.001 ps, the rounding of OpenSTA's single-precision delays.
 ``reports/model_compare.txt`` gives the lowest and highest margin of each
-port group at each corner. On run r30's layout the comparison passed all
+port group at each corner. On run r33's layout the comparison passed all
 339,444 arcs, with margins from 0.00 to 2.0 ps. ``make test-views`` moves the hold arc of
 ``e_rx_data[7]`` 0.5 ps to the optimistic side and checks that the
 comparison fails on that arc.

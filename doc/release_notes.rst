@@ -6,7 +6,8 @@ Release 1.4
 
 Release 1.4 of ``forth_fec`` is the final layout of run r33, a new layout
 of the RTL with five receive and transmit rules mended, and views with a
-timing model that is nowhere optimistic against the block. Its ``signoff
+timing model that is nowhere optimistic against the block. ``make views`` on it compared 339,444 arcs of the model with the block and
+found none optimistic. Its ``signoff
 run`` ended SIGNOFF PASS with 28 checks passing and no pending row, and the own
 checks passed 6 of 6. Run r33 is not one ``make signoff`` from a clean
 checkout. It reused run r30's databases through the ECO (a clean checkout

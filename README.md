@@ -53,7 +53,7 @@ unless a column says otherwise.
 | Power, from the workload's activity | none | 152.8 mW (109.4 mW in the memories, an estimate) | 152.8 mW | `signoff` power |
 | SLVT share | at most 35% of instances | 5.2% | 5.2% | own check |
 | Own checks (scan shift, reset X, SLVT, outline, withdrawn macro, clock-slew constraint) | pass | 6 of 6 | 6 of 6 | `make own-checks` |
-| Timing model against the block | no arc optimistic | not yet compared on this layout (views being made) | none optimistic in 339,444 arcs | `make views` |
+| Timing model against the block | no arc optimistic | none optimistic in 339,444 arcs at SS, TT and FF | none optimistic in 339,444 arcs | `make views` |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row (not a clean-checkout run) | **SIGNOFF FAIL** (clocks, record) | `signoff run` |
 
 Paths that touch the memories are timed with the memories' typical-only
@@ -130,9 +130,10 @@ Closed, on release 1.4's layout (run r33) unless said otherwise:
   sign-off's `sdc`, `constrained` and `exceptions` checks pass.
 - The timing model's method: late and early Liberty files at SS, TT and
   FF, built from the block's own timing under the sign-off constraints.
-  `make views` fails on any optimistic arc (run r30's views: 339,444 arcs,
-  none optimistic), and `make test-views` shows the comparison failing on
-  a model with one hold arc made 0.5 ps optimistic.
+  `make views` on run r33's layout (32 minutes) compared 339,444 arcs with
+  the block and found none optimistic (margins 0.00 to 2.04 ps), and `make
+  test-views` shows the comparison failing on a model with one hold arc
+  made 0.5 ps optimistic (run r30's views).
 - The correlation of the global route's estimate with the routed
   extraction (`make correlate`, review finding J3) on runs r30 and r31: no
   offset over every endpoint (setup mean -0.3 and -0.1 ps, SD 14.4 and
@@ -145,9 +146,6 @@ Closed, on release 1.4's layout (run r33) unless said otherwise:
 
 Open:
 
-- The views of run r33's layout: `make views` was running when this
-  commit was written, so the timing model has not yet been compared with
-  the block on it. The model of run r30's layout passed 339,444 arcs.
 - Release 1.4 is not one `make signoff` from a clean checkout. Run r33
   reused run r30's stage databases through the ECO, which came from a clean
   checkout of e01893b through detailed routing and the ECO of 08b53dd in
