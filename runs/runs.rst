@@ -399,6 +399,17 @@ of routing.
      - 35,755
      - 54,389
      - 71,011 (sign-off's placed_cells)
+   * - r34
+     - clean checkout of f1d2dc3 (``make signoff``)
+     - GDS, whole sign-off run: SIGNOFF FAIL on slew, hold at FF and one routing rule (25 passed)
+     - 0.0 (load-move stage)
+     - 0
+     - -0.2 (FF)
+     - 0
+     - 0 (router), 1 M2 corner spacing in sign-off's rule check
+     - 35,646 (final stage)
+     - 54,389
+     - not read
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -459,3 +470,6 @@ Records
   on a branch net; run r31, a clean checkout with the tree stage's move,
   stopped in its ECO; runs r32 and r33, the move on run r30's ECO database,
   the layout of release 1.4.
+- ``r34_clean_signoff.rst``: run r34, a clean checkout of the release 1.4
+  flow, whose ECO ran without the guide stop or the crash and whose
+  sign-off failed on one slow net, one hold pin and one routing marker.

@@ -150,15 +150,18 @@ Open:
   reused run r30's stage databases through the ECO, which came from a clean
   checkout of e01893b through detailed routing and the ECO of 08b53dd in
   the same folder, with the ECO's stamp written by hand
-  (`runs/r30_mended_rtl.rst`). No clean run of the current flow has reached
-  sign-off.
+  (`runs/r30_mended_rtl.rst`). Run r34, one `make signoff` from a clean
+  checkout of f1d2dc3, ended SIGNOFF FAIL (25 passed): 15 pins of one
+  56-load net at up to 352.5 ps at FF against 320 ps, hold at FF -0.16 ps
+  at one scan input, and one M2 corner spacing marker. These stand in
+  `signoff/pending` (`runs/r34_clean_signoff.rst`).
 - Run r31, a clean checkout of b698a6c, stopped in its ECO. The router
   stopped on open guides (DRT-0218) in the first round, the fallback's
   global route of every net from the start left hold at -56.8 ps at FF, and
   the second round's incremental global route crashed (signal 11 in the
   router's pin access update). With the guides at pins (e7534a5) the first
-  round routed past the guide check, and the session was then killed for
-  memory beside other runs. Whether the crash comes back was not seen.
+  round routed past the guide check. In run r34 all four ECO rounds ran
+  with neither the guide stop nor the crash.
 - The delay buffers that the load-move stage puts at a moved register's
   inputs are counted from the slack before the move less the clock's
   shift, not timed again before routing.
