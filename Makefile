@@ -257,13 +257,14 @@ route: grt
 
 # hold repair on the routed database
 eco: route
-	@$(call STAGE,9_eco) --handled DRT-0218 --inputs flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/memory_clock.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
+	@$(call STAGE,9_eco) --handled DRT-0218 --inputs flow/common.tcl flow/eco.tcl flow/eco_procs.tcl flow/clock_report.tcl flow/memory_clock.tcl $(FLOW_OUT)/8_route.odb $(SDC) \
 	  --outputs $(FLOW_OUT)/9_eco.odb -- $(ORFLOW) flow/eco.tcl
 	@cat $(FLOW_OUT)/reports/9_eco_summary.txt
 
-# loads on failing paths moved up their repeater trees
+# loads on failing paths moved up their repeater trees, slow nets split and
+# hold endpoints delayed
 eco-pins: eco
-	@$(call STAGE,9_eco_pins) --inputs flow/common.tcl flow/eco_pins.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb \
+	@$(call STAGE,9_eco_pins) --inputs flow/common.tcl flow/eco_pins.tcl flow/eco_procs.tcl flow/clock_report.tcl $(FLOW_OUT)/9_eco.odb \
 	  $(FLOW_OUT)/reports/9_eco_summary.txt $(SDC) \
 	  --outputs $(FLOW_OUT)/9_eco_pins.odb -- $(ORFLOW) flow/eco_pins.tcl
 	@head -4 $(FLOW_OUT)/reports/9_eco_pins_timing.txt

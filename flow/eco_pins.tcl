@@ -1,6 +1,8 @@
-# Loads moved up their repeater trees, on the routed database
+# Loads moved up their repeater trees, slow nets split and hold endpoints
+# delayed, on the routed database
 source flow/common.tcl
 source flow/clock_report.tcl
+source flow/eco_procs.tcl
 
 # Start from the ECO round with the least total negative slack among those
 # whose worst slack is within FLOW_ECO_PIN_TIE of the best. A load move can
@@ -119,8 +121,40 @@ foreach end $paths {
   }
 }
 
-# Move them and route the nets that changed
+# Split the nets still slow on the extracted wires and delay the endpoints
+# short of the hold margin, as each ECO round does, since this stage routes
+# every net again and its result goes to sign-off. Run r34's ECO kept its
+# first round, which left net25002's 56 loads at 395 ps at the fast corner
+# and u_tx_ecc.acc_plain[8]/SI at -0.5 ps of hold; this stage moved one load
+# pin only, and sign-off read 352.5 ps and -0.16 ps on the same pins. The
+# nets of a pin that moves, and the pin itself, are left alone.
+set placed [inst_states]
 global_route -start_incremental
+set skip {}
+dict for {name move} $moves {
+  lassign $move iterm old new
+  dict set skip [$old getName] 1
+  dict set skip [$new getName] 1
+}
+puts "eco_pins: [split_slow_nets eco_pins_slew $skip] slow nets split"
+set delayed 0
+set ::slow_endpoints 0
+set short 0
+foreach endpoint [hold_endpoints $::env(FLOW_ECO_HOLD_MARGIN)] {
+  lassign $endpoint pin hold setup slew
+  if {[dict exists $moves [get_full_name $pin]]} continue
+  set count [expr {int(ceil(($::env(FLOW_ECO_HOLD_MARGIN) - $hold) / $::env(FLOW_ECO_DELAY_FAST)))}]
+  if {$setup < $::env(FLOW_ECO_SETUP_MARGIN) + $count * $::env(FLOW_ECO_DELAY_SLOW)} {
+    puts [format "eco_pins: %s hold %.1f ps, no setup slack for %d delay buffers (%.1f ps)" [get_full_name $pin] $hold $count $setup]
+    incr short
+    continue
+  }
+  puts [format "eco_pins: %s hold %.1f ps, setup %.1f ps, %d delay buffers" [get_full_name $pin] $hold $setup $count]
+  delay_endpoint $pin $count eco_pins_delay_[incr delayed] $slew
+}
+puts "eco_pins: $delayed endpoint delays ($::slow_endpoints of them halfway along a slow or long wire), $short endpoints without setup slack for one"
+
+# Move the loads and route the nets that changed
 set changed {}
 dict for {name move} $moves {
   lassign $move iterm old new detour direct
@@ -189,19 +223,8 @@ foreach plan $plans {
   }
   puts [format "eco_pins: %s hold %.1f ps after the move, setup %.1f ps, %d delay buffers" [get_full_name $pin] $hold $setup $count]
 }
-if {$delays} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_pins_hold_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_connect
-  check_placement -verbose
-}
+legalize_new_cells $placed
+set changed [dict merge $changed [changed_nets $placed]]
 puts "eco_pins: [dict size $moves] load pins moved, [dict size $changed] nets changed"
 global_route -end_incremental
 puts "eco_pins: [cover_pins_with_guides [dict values $changed]] guides added at pins"
@@ -220,9 +243,7 @@ if {[dict size $changed] > 0} {
   set_thread_count $::env(FLOW_ROUTE_THREADS)
   detailed_route -output_drc $drc -verbose 1
   set_thread_count $::env(FLOW_THREADS)
-  set handle [open $drc]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+  set violations [drc_count $drc]
   if {$violations > 0 || ![design_is_routed]} { error "eco_pins: $violations routing violations after the moves" }
   puts "eco_pins: every net routed again, no violation"
 }
