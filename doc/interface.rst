@@ -424,7 +424,10 @@ Every data flit of class expected or ahead is written to reorder slot
 ``s % 128`` as it streams, whether or not it is also cut through. The slot is
 written only if, when the flit's header is decoded, it is neither valid nor
 being filled. Otherwise the flit is dropped, so a corrupted header or a failed
-resend never overwrites a stored flit. When the flit's CRC passes and it was
+resend never overwrites a stored flit. A flit fills its slot from its header
+decode until its verdict, so a flit whose first beat reaches ``e_rx`` fewer
+than 11 cycles after the first beat of an earlier flit for the same slot is
+dropped, even when the earlier one fails its CRC. When the flit's CRC passes and it was
 not delivered good by cut-through, the slot becomes valid. When it fails the
 slot is freed.
 
@@ -704,14 +707,16 @@ header and a data word.
      - ``NOT_READY`` response: the core is in reset and nothing was done
      - 0
    * - 0x7
-     - ``BUSY`` response: an access to this node is still in progress (until its response header is on ``r_out``) and nothing was done
+     - ``BUSY`` response: an access to this node is still in progress and nothing was done
      - 0
 
 A node forwards every message that is not a request to its own address,
 unchanged, two ring cycles later. After ring reset it has no address and
 forwards requests until an ``ENUM`` reaches it. A request to its own address is
 taken off the ring and answered with a response that carries the same address
-and index. The node holds one ``BUSY`` response. A request refused while
+and index. An access is in progress until its response header is on
+``r_out``. A request whose data word reaches ``r_in`` before that ring cycle is
+answered ``BUSY``. The node holds one ``BUSY`` response. A request refused while
 another ``BUSY`` waits for the ring output replaces it, and only the later one
 is answered. The response is sent as soon as the access is done and the ring
 output is free, so responses can come back out of order between nodes. Keep
