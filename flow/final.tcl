@@ -13,7 +13,9 @@ file mkdir $report_dir
 # the ECO's last repair, and in run r33 a 38-load net driven by an LVT BUFx10
 # read 321.4 ps at FF at one pin against 320 ps. The wires are those that
 # the load-move stage extracted, since an extraction here would drop the
-# router's patch shapes from the saved database.
+# router's patch shapes from the saved database. The constraints take the
+# port budgets from the clock on these wires, as below.
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_pins.spef }
 read_sdc constraints/flow.sdc
 foreach corner {slow fast} { read_spef -corner $corner $out_dir/9_eco_pins.spef }
 report_check_types -max_slew -violators -digits 2 > $report_dir/final_routed_slew.txt
@@ -34,6 +36,61 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 dict for {name change} $swapped { puts "final: $name swapped from $change" }
 puts "final: [dict size $swapped] drivers swapped to SLVT for slew"
+
+# Swap the leaf buffers of late port registers to SLVT. In run r35 the leaves
+# at the far end of one 75 um branch net put u_tx_stamp.s1_data[65] 45.5 ps
+# after the port registers' mean at TT, against 45.45 ps. A swap that costs
+# setup or hold below zero is taken back.
+proc port_spread {pins} {
+  set times [arrivals $pins]
+  lmap corner [dict keys $times] {
+    set values [dict get $times $corner]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    format "%s mean %.1f, latest %+.1f, earliest %+.1f" $corner $mean \
+      [expr {[tcl::mathfunc::max {*}$values] - $mean}] [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+  }
+}
+
+lassign [::clock_arrival::measure core_clk] clock register_pins means
+set core {}
+foreach pin [dict keys $register_pins] { dict set core [get_full_name $pin] $pin }
+set port_pins {}
+dict for {name one} [port_registers] {
+  set key [string map {\\ {}} $name]/CLK
+  if {[dict exists $core $key]} { lappend port_pins [dict get $core $key] }
+}
+puts "final: [llength $port_pins] port registers on core_clk, [join [port_spread $port_pins] {; }]"
+
+set times [arrivals $port_pins]
+set leaves {}
+foreach corner [dict keys $times] {
+  set values [dict get $times $corner]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  foreach pin $port_pins time $values {
+    if {$time - $mean <= $::env(FLOW_PORT_SKEW_GUARD)} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] [$driver getInst] }
+  }
+}
+
+set faster 0
+dict for {name leaf} $leaves {
+  set master [[$leaf getMaster] getName]
+  if {![regsub {_(R|L)$} $master _SL flavour]} continue
+  set target [[ord::get_db] findMaster $flavour]
+  if {$target eq "NULL"} continue
+  $leaf swapMaster $target
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$setup < 0 || $hold < 0} {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    puts [format "final: leaf %s kept, setup %.1f ps and hold %.1f ps in SLVT" $name $setup $hold]
+    continue
+  }
+  incr faster
+  puts [format "final: leaf %s swapped from %s to %s, setup %.1f ps, hold %.1f ps" $name $master $flavour $setup $hold]
+}
+puts "final: $faster leaf buffers swapped to SLVT, [join [port_spread $port_pins] {; }]"
 
 # Fill the rows. Filler cells carry no pins, so the routing stands.
 filler_placement $::env(FLOW_FILL_CELLS)

@@ -123,6 +123,13 @@ export FLOW_ECO_PIN_DETOUR := 20
 # ECO rounds whose worst slacks lie within 1 ps are ranked by total negative slack
 export FLOW_ECO_PIN_TIE := 1.0
 
+# The final stage swaps to SLVT the leaf buffers of port registers whose clock
+# comes later than this, ps, after the mean of the flow's port registers at
+# either corner. Sign-off allows 45.45 ps (5% of the period) around the mean
+# of its own, smaller set of port registers, which sat 10 ps earlier at SS in
+# run r35.
+export FLOW_PORT_SKEW_GUARD := 30
+
 # global route capacity kept back for detailed routing
 export FLOW_LAYER_ADJUST := 0.25
 
