@@ -5,11 +5,11 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r33, which
-is release 1.4, unless the text names another run. Run r33 passes
-sign-off. The worst setup slack is +7.7 ps at SS in the functional mode.
-Hold passes at every corner in both modes, with a worst slack of +12.5 ps
-at SS, +11.6 ps at TT and +0.4 ps at FF.
+measured figure on this page comes from the final layout of run r35b,
+which is release 1.5, unless the text names another run. Run r35b passes
+sign-off. The worst setup slack is +4.5 ps at SS in the functional mode.
+Hold passes at every corner in both modes, with a worst slack of +3.8 ps
+at SS, +10.3 ps at TT and +1.9 ps at FF.
 
 Building the views
 ------------------
@@ -188,45 +188,45 @@ about 30 fF.
      - south, x 162.540
      - 909 ps
      - SS
-     - 406.4 (352.0 to 451.3)
-     - 450.6 (394.4 to 493.8)
+     - 408.2 (350.6 to 462.3)
+     - 452.3 (392.9 to 504.6)
    * -
      -
      -
      - TT
-     - 296.6 (254.8 to 340.8)
-     - 321.4 (278.7 to 364.7)
+     - 298.0 (253.4 to 343.4)
+     - 322.6 (277.2 to 367.2)
    * -
      -
      -
      - FF
-     - 233.5 (198.9 to 276.9)
-     - 248.9 (214.0 to 292.0)
+     - 234.8 (197.8 to 273.5)
+     - 250.1 (212.9 to 288.6)
    * - ``ring_clk``
      - north, x 162.060
      - 10 ns
      - SS
-     - 109.4 (102.1 to 121.9)
-     - 143.8 (136.5 to 156.0)
+     - 109.5 (101.7 to 122.1)
+     - 142.9 (135.2 to 155.4)
    * -
      -
      -
      - TT
-     - 77.9 (72.6 to 86.3)
-     - 99.5 (94.3 to 107.8)
+     - 78.0 (72.3 to 86.6)
+     - 99.1 (93.5 to 107.5)
    * -
      -
      -
      - FF
-     - 60.2 (56.1 to 66.4)
-     - 75.1 (71.0 to 81.1)
+     - 60.3 (55.8 to 66.7)
+     - 74.9 (70.4 to 81.1)
 
 The flow skews the clock of each memory for setup, so the memory clock pins
 do not arrive with the registers. At SS with the driver their mean is
-510.1 ps (440.0 to 603.9), against 450.6 ps for the registers. Each of the
-eight reorder memories (``u_reorder``) clocks 101.5 to 147.2 ps after its own
+499.6 ps (451.2 to 580.3), against 452.3 ps for the registers. Each of the
+eight reorder memories (``u_reorder``) clocks 56.3 to 124.1 ps after its own
 registers. The replay and receive delay memories (``u_replay``,
-``u_rx_delay``) stay closer to theirs, from 26.3 ps before to 5.7 ps after.
+``u_rx_delay``) stay closer to theirs, from 17.3 ps before to 2.6 ps after.
 The block's own timing covers these offsets. The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
@@ -386,8 +386,8 @@ of the block: a later setup, hold or latest figure, an earlier earliest
 figure, a wider range of insertion. ``make views`` fails when any margin is
 below -0.001 ps, the rounding of OpenSTA's single-precision delays.
 ``reports/model_compare.txt`` gives the lowest and highest margin of each
-port group at each corner. On run r33's layout the comparison passed all
-339,444 arcs, with margins from 0.00 to 2.0 ps. ``make test-views`` moves the hold arc of
+port group at each corner. On run r35b's layout the comparison passed all
+339,444 arcs, with margins from 0.00 to 1.8 ps. ``make test-views`` moves the hold arc of
 ``e_rx_data[7]`` 0.5 ps to the optimistic side and checks that the
 comparison fails on that arc.
 

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``forth_fec`` is the final layout of run r35b, with the RTL
+of release 1.4 and views that ``make views`` wrote from it in 27 minutes.
+They compared 339,444 arcs of the timing model with the block and found
+none optimistic (margins 0.00 to 1.81 ps). The ``signoff run`` of run r35b
+ended SIGNOFF PASS with 28 checks passing and no pending row, and the own
+checks passed 6 of 6. ``signoff run --record`` on the same layout wrote its
+figures to ``runs/signoff.csv`` and ended SIGNOFF PASS with 27 checks
+passing, since its ``record`` check reads N/A while it writes, and
+``signoff run --release`` with those figures ended SIGNOFF PASS with 28.
+The stages through detailed routing are those of run r34, a clean checkout
+of f1d2dc3 whose inputs to them are unchanged. The ECO, the load moves, the
+final stage, GDS and sign-off of commit fc98814 ran on a copy of that
+``build/`` with ``make -o eco signoff``, and run r36 showed that this
+flow's ECO and load moves give the same databases byte for byte from run
+r34's routed database (``runs/r35_eco_pins_repair.rst``).
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The load-move stage splits the nets still over the slew limit less the
+  margin, and delays the endpoints short of the hold margin, before it
+  routes every net again. Run r34, a clean checkout of the release 1.4
+  flow, had failed sign-off on one slow net and one hold pin that the ECO's
+  kept round left and this stage carried to the final layout.
+- The final stage swaps to SLVT the leaf buffers of port registers whose
+  clock comes more than 30 ps after the port registers' mean at either
+  corner, unless setup or hold would go below zero. On run r35b it swapped
+  twelve, which took the port-register spread from 45.5 ps at TT in run r35
+  to 39.2 ps at SS.
+- The ECO and the load-move stage share their repair procedures
+  (``flow/eco_procs.tcl``).
+- The interface specification states the ring cycle that decides a
+  ``BUSY`` answer and the window in which the reorder buffer drops a second
+  copy of a flit.
+
+Figures of run r35b
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run r35b
+   * - Throughput, transmit and receive
+     - at least 256 Gb/s
+     - 265.1 Gb/s
+   * - Transmit, receive and retry latency
+     - at most 8, 18 and 5 cycles
+     - 6, 17 and 4 on the RTL and on the final netlist
+   * - Setup, func, SS
+     - slack at least 0
+     - +4.5 ps
+   * - Hold, func and shift
+     - slack at least 0
+     - +3.8 ps at SS, +10.3 ps at TT, +1.9 ps at FF
+   * - Output budgets
+     - slack at least 0
+     - +21.8 ps at SS
+   * - Port-register skew
+     - 5% of the period (45.5 ps) from the mean
+     - 39.2 ps at SS, 28.1 ps at TT, 29.6 ps at FF
+   * - Clock slew at TT
+     - at most 60 ps
+     - 27.9 ps
+   * - Data slew
+     - at most 320 ps
+     - 312.9 ps at FF
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.07%
+   * - Power
+     - none
+     - 152.6 mW (109.4 mW in the memories, an estimate)
+
+
 Release 1.4
 -----------
 

@@ -410,6 +410,39 @@ of routing.
      - 35,646 (final stage)
      - 54,389
      - not read
+   * - r35
+     - run r34's databases through the ECO, then the flow of 8a84291 (``make -o eco signoff``)
+     - GDS, whole sign-off run: SIGNOFF FAIL on the port-register spread at TT and three pending rows left without a failure (24 passed)
+     - +4.4 (final stage)
+     - 0
+     - +1.9 (FF, final stage)
+     - 0
+     - 0 (router), none in sign-off's rule check
+     - 35,663 (final stage)
+     - 54,389
+     - not read
+   * - r36
+     - run r34's databases through detailed routing, then ``make signoff`` of 8a84291
+     - load-move stage (the same databases as r34's ECO and r35's load moves), stopped in sign-off
+     - 0.0 (load-move stage)
+     - 0
+     - 0.0 (load-move stage)
+     - 0
+     - 0 (router)
+     - not read
+     - 54,389
+     - not read
+   * - r35b
+     - run r35's databases through the load moves, then the final stage, GDS and sign-off of fc98814 (``make -o eco signoff``)
+     - GDS, whole sign-off run: SIGNOFF PASS, 28 passed, no pending row
+     - +4.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 (router), none in sign-off's rule check or the sampled DRC windows
+     - 35,663 (final stage)
+     - 54,389
+     - 69,812 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -473,3 +506,7 @@ Records
 - ``r34_clean_signoff.rst``: run r34, a clean checkout of the release 1.4
   flow, whose ECO ran without the guide stop or the crash and whose
   sign-off failed on one slow net, one hold pin and one routing marker.
+- ``r35_eco_pins_repair.rst``: slow nets and hold repaired in the load-move
+  stage (run r35), the ECO and load moves repeated byte for byte (run r36),
+  and SLVT leaf buffers for late port registers (run r35b), the layout of
+  release 1.5.
