@@ -2084,6 +2084,36 @@ module forth_fec_tb;
     drain_and_check();
   endtask
 
+  // With error-free saturated traffic from the far end and ACK_TIMER well
+  // above the spacing, each control flit that leaves e_tx after another one
+  // sent once the value was written acknowledges at least `coalesce`
+  // deliveries more than that one (no early ACK), and at most one more, since
+  // an ACK waits for a slot at e_tx and one more flit can slip in. The caller
+  // has the write answered before this starts.
+  task automatic check_ack_steps(int coalesce, int cycles);
+    int mark = etx_ack_seq.size();
+    int step;
+    int step_min = 1024;
+    int step_max = 0;
+    int step_sum = 0;
+    int steps = 0;
+    wait_cycles(cycles);
+    for (int i = mark + 1; i < etx_ack_seq.size(); i++) begin
+      step = (etx_ack_seq[i] - etx_ack_seq[i - 1]) & 1023;
+      step_sum += step;
+      steps++;
+      if (step > step_max) step_max = step;
+      if (step < step_min) step_min = step;
+    end
+    note($sformatf("ACK steps with ACK_COALESCE %0d: smallest %0d, largest %0d, %0d flits over %0d steps",
+                   coalesce, step_min, step_max, step_sum, steps));
+    if (steps < 10) fail($sformatf("only %0d ACK steps with ACK_COALESCE %0d", steps, coalesce));
+    if (step_min < coalesce)
+      fail($sformatf("an ACK after %0d deliveries with ACK_COALESCE %0d", step_min, coalesce));
+    if (step_max > coalesce + 1 || step_sum > (coalesce + 1) * steps)
+      fail($sformatf("ACKs do not follow ACK_COALESCE %0d (largest step %0d)", coalesce, step_max));
+  endtask
+
   // Ring enumeration, registers, counters, NOT_READY and BUSY
   task automatic test_ring();
     int value, op, data, s, first_op, second_op;
@@ -2128,28 +2158,11 @@ module forth_fec_tb;
     ring_expect(R_STATUS, 'h8001);
     ring_expect(R_CNT_LINK_INIT, 1);
 
-    // ACK spacing follows ACK_COALESCE
-    fe.control_seen.delete();
-    wait_cycles(3000);
-    begin
-      int last = -1;
-      int step_max = 0;
-      int step_sum = 0;
-      int steps = 0;
-      foreach (fe.control_seen[i]) begin
-        if (last >= 0) begin
-          step_sum += (fe.control_seen[i].seq - last) & 1023;
-          steps++;
-          if (((fe.control_seen[i].seq - last) & 1023) > step_max)
-            step_max = (fe.control_seen[i].seq - last) & 1023;
-        end
-        last = fe.control_seen[i].seq;
-      end
-      note($sformatf("ACK steps with ACK_COALESCE 4: largest %0d, %0d flits over %0d steps", step_max,
-                     step_sum, steps));
-      // an ACK waits for a slot, so one more flit can slip in
-      if (steps < 10 || step_max > 5 || step_sum > 5 * steps) fail("ACKs do not follow ACK_COALESCE");
-    end
+    // ACK spacing follows ACK_COALESCE, with ACK_TIMER at 4095
+    check_ack_steps(4, 3000);
+    ring_write(R_ACK_COALESCE, 37);
+    ring_expect(R_ACK_COALESCE, 37);
+    check_ack_steps(37, 4500);
 
     note("ACK_TIMER forces an ACK after a short burst");
     ring_write(R_ACK_COALESCE, 63);

@@ -97,9 +97,13 @@ Closed, on release 1.5's layout (run r35b) unless said otherwise:
 - The RTL of every unit with its 18 macros. After the freeze at commit
   1010fa8 it changed at df6b7e0 and 4255fcc for five receive and transmit
   rules that directed bench tests showed broken (the plan's RTL freeze
-  section lists them). The bench's twelve runs pass on the RTL and on both
-  netlists, coverage is in CI, and the mutants are caught above the bars
-  with the same two survivors, which change no port (see the bench guide).
+  section lists them). The bench's twelve runs pass on the RTL, coverage is
+  in CI, and the mutants are caught above the bars with the same two
+  survivors, which change no port (see the bench guide). The `ring` run
+  checks that every ACK covers at least `ACK_COALESCE` deliveries, at 4 and
+  at 37; on a copy of the RTL whose `ACK_COALESCE` write drops bit 0 it
+  fails. Run r35b's gate-level simulation (24 of 24 on both netlists) ran
+  the bench before that check was added.
   The link and pipeline protocol models pass, the pipeline model now with
   the NAK limit at the verdict.
 - The outline at 53% utilization (323.136 x 215.730 um die), derived in the
@@ -195,6 +199,15 @@ Open:
 - In the shift mode OpenSTA leaves the registers behind the clock gates
   untimed (10,593 unconstrained endpoints with the shift constraints on
   run r29); see the integration notes.
+- No run writes a value that a read-write register clamps (0 or above 63
+  to `ACK_COALESCE`, below 16 or above 4095 to `ACK_TIMER`, below 64 to
+  `REPLAY_TIMER`, above 4095 to `INIT_INTERVAL`), and none brings a NAK in
+  the cycle in which a NAK control flit is granted (`nak_restore` in
+  `window.sv`). Coverage lists these 6 lines and 12 branches as not
+  reached, so a fault in them passes every run (bench guide, Lines the
+  bench does not reach).
+- The bench with the ring run's ACK spacing check has not run on the
+  synthesized or final netlist.
 - The walk down the clock tree is written twice (`flow/cts.tcl`,
   `flow/clock_report.tcl`). Moving it into one procedure changes an input
   of the clock tree stage and every stage after it, so it waits for the
