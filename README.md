@@ -61,7 +61,7 @@ views, so those figures are estimates, as is the power of the memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 832 s through `.ci/run` in a clean clone with an empty HOME at commit 2e3caa2. |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,460 s through `.ci/run` in a clean clone with an empty HOME at commit a99e5cd. |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco-pins`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, the load moves on its failing paths, fill and final views, and the GDS. |
@@ -146,9 +146,7 @@ Closed, on release 1.5's layout (run r35b) unless said otherwise:
   offset over every endpoint (setup mean -0.3 and -0.1 ps, SD 14.4 and
   14.0 ps), and the estimate's clock about 30 ps later at SS.
 - CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit 2e3caa2, in 832 s.
-- CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit 28d16e0, in 1,461 s (beside a layout run).
+  empty HOME at commit a99e5cd, in 1,460 s (placement 1,349 s of it).
 - No ECO patch or metal-change script of an earlier release is left over:
   the routed ECO, the load moves and both SLVT swaps are flow stages that
   `make` runs.
