@@ -536,6 +536,9 @@ due together, the answer goes first and the request takes the next slot.
 
 ``w_link_up`` is high when the block is neither requesting nor answering. While
 it is low, received data and control flits are dropped and no data flit is sent.
+A data flit counts as received in the fifth cycle after its last beat at
+``e_rx``, when its header is decoded, so one whose last beat comes up to 5
+cycles before ``w_link_up`` rises is kept.
 A flit whose slot at ``e_tx`` was granted by the cycle in which the link state
 changes still leaves whole, its first beat up to 12 cycles after ``w_link_up``
 changes. A request or answer can therefore follow a rise of ``w_link_up``, and a
