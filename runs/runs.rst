@@ -443,6 +443,17 @@ of routing.
      - 35,663 (final stage)
      - 54,389
      - 69,812 (sign-off's placed_cells)
+   * - r37
+     - clean checkout of 830c6ca (``make signoff``)
+     - GDS, whole sign-off run: SIGNOFF PASS, 28 passed, no pending row
+     - +4.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 (router), none in sign-off's rule check or the sampled DRC windows
+     - 35,663 (final stage)
+     - 54,389
+     - 69,812 (sign-off's placed_cells)
 
 Area is the placed design area (cells, taps and macros). Placed instances
 include about 11,600 taps and end caps and the repair buffers.
@@ -510,3 +521,6 @@ Records
   stage (run r35), the ECO and load moves repeated byte for byte (run r36),
   and SLVT leaf buffers for late port registers (run r35b), the layout of
   release 1.5.
+- ``r37_clean_signoff.rst``: run r37, one ``make signoff`` from a clean
+  checkout of 830c6ca in a single folder, SIGNOFF PASS on release 1.5's
+  layout, the layout of release 1.6.
