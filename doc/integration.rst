@@ -5,9 +5,9 @@ Forth-FEC integration
 215.730 um outline with 18 SRAM macros inside, the host link controller to
 the west, the optical DSP's framer to the east and the register ring on the
 north. You place it in the extender from the views listed below. Every
-measured figure on this page comes from the final layout of run r35b,
-which is release 1.5, unless the text names another run. Run r35b passes
-sign-off. The worst setup slack is +4.5 ps at SS in the functional mode.
+measured figure on this page comes from the final layout of run r37,
+which is release 1.6, unless the text names another run. Run r37, one
+``make signoff`` from a clean checkout, passes sign-off. The worst setup slack is +4.5 ps at SS in the functional mode.
 Hold passes at every corner in both modes, with a worst slack of +3.8 ps
 at SS, +10.3 ps at TT and +1.9 ps at FF.
 
@@ -386,7 +386,7 @@ of the block: a later setup, hold or latest figure, an earlier earliest
 figure, a wider range of insertion. ``make views`` fails when any margin is
 below -0.001 ps, the rounding of OpenSTA's single-precision delays.
 ``reports/model_compare.txt`` gives the lowest and highest margin of each
-port group at each corner. On run r35b's layout the comparison passed all
+port group at each corner. On run r37's layout the comparison passed all
 339,444 arcs, with margins from 0.00 to 1.8 ps. ``make test-views`` moves the hold arc of
 ``e_rx_data[7]`` 0.5 ps to the optimistic side and checks that the
 comparison fails on that arc.

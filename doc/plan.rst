@@ -391,5 +391,5 @@ mend five receive and transmit rules that directed bench tests showed
 broken: the NAK count of a good flit dropped behind a failed copy of
 itself, the uncorrectable count of idle and unknown flits, new flits
 passing marked ones, the acknowledge state across a re-base and the first
-request interval. Releases 1.4 and 1.5 are new layouts of that RTL in the
+request interval. Releases 1.4, 1.5 and 1.6 are layouts of that RTL in the
 same outline, and the release notes say how each was built.

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of ``forth_fec`` is the final layout of run r37, one ``make
+signoff`` from a clean checkout of 830c6ca in a single new folder, and
+views that ``make views`` wrote from it in 27 minutes. They compared
+339,444 arcs of the timing model with the block and found none optimistic
+(margins 0.00 to 1.81 ps). Its ``signoff run`` ended SIGNOFF PASS with 28 checks passing and no pending row, and the own
+checks passed 6 of 6. ``signoff run --record`` on the same layout ended
+SIGNOFF PASS with 27 checks passing, its ``record`` check N/A while it
+writes, and left ``runs/signoff.csv`` unchanged, since every figure came
+out as before. ``signoff run --release`` with those figures ended SIGNOFF
+PASS with 28. The layout is release 1.5's: the ECO and
+load-move databases are byte for byte those of runs r34, r35 and r36, and
+every figure that ``runs/signoff.csv`` records equals run r35b's
+(``runs/r37_clean_signoff.rst``).
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block is signed off on one clean ``make signoff`` (run r37), which
+  also ran the bench below on the synthesized and final netlists and
+  measured the three latencies on the final netlist (6, 17 and 4 cycles).
+- The bench's ``ring`` run checks the spacing of ACKs at ``ACK_COALESCE``
+  4 and 37: every ACK covers at least ``ACK_COALESCE`` deliveries and at
+  most one more.
+- The interface specification states the cycle in which a data flit counts
+  as received as ``w_link_up`` rises: its header decode, five cycles after
+  its last beat at ``e_rx``.
+
+The figures are those of release 1.5 below, read again from run r37's
+sign-off report.
+
 Release 1.5
 -----------
 

@@ -10,48 +10,45 @@ CRC, puts flits back in order behind a gap and answers with ACKs and
 selective NAKs. It is one flat level, `forth_fec`, in ASAP7 at 1.1 GHz, with
 16 `fakeram_256x128` and 2 `fakeram7_64x256` macros.
 
-![routed layout](runs/r35_final.png)
+![routed layout](runs/r37_final.png)
 
-The picture shows the cells of run r35b's final layout (macros dark, flops
+The picture shows the cells of run r37's final layout (macros dark, flops
 blue, logic grey, buffers green, fill light grey): the reorder banks in the
 west third, the replay banks in the east third, the receive delay pair in
 the middle and the central channel that carries both buses.
 
-Release 1.5 (see `doc/release_notes.rst`) is run r35b's layout, and its
-`signoff run` ended SIGNOFF PASS with 28 checks passing and no pending row.
-The stages through detailed routing come from run r34, a clean checkout of
-f1d2dc3 whose inputs to those stages are unchanged since. The ECO, the load
-moves, the final stage, GDS and sign-off are those of commit fc98814
-(`make -o eco signoff` on a copy of run r34's `build/`), and run r36, which
-ran the ECO of this flow again from run r34's routed database, gave the
-same ECO and load-move databases byte for byte
-(`runs/r35_eco_pins_repair.rst`). So the release is not one `make signoff`
-from a clean checkout in a single folder. The figures in the table come
-from run r35b unless a column says otherwise.
+Release 1.6 (see `doc/release_notes.rst`) is run r37: one `make signoff`
+from a clean checkout of commit 830c6ca in a single new folder, whose
+`signoff run` ended SIGNOFF PASS with 28 checks passing and no pending row,
+with the own checks passing 6 of 6. The block is signed off on that run.
+Its layout is release 1.5's: the ECO and load-move databases are byte for
+byte those of runs r34, r35 and r36, and every recorded figure equals run
+r35b's (`runs/r37_clean_signoff.rst`). The figures in the table come from
+run r37.
 
 ## Targets and results
 
-| Target | Bound | r35b (release 1.5) | r33 (release 1.4) | Source |
+| Target | Bound | r37 (release 1.6) | r35b (release 1.5) | Source |
 |---|---|---|---|---|
 | New-flit throughput, transmit and receive | at least 256 Gb/s | 265.1 Gb/s | 265.1 Gb/s | `signoff` bench and goals |
 | Transmit, receive and retry latency, RTL and final netlist | at most 8, 18 and 5 cycles | 6, 17 and 4 on both | 6, 17 and 4 on both | `signoff` bench and gatesim |
 | Bench on the synthesized and final netlists | passes | 24 of 24 | 24 of 24 | `signoff` gatesim |
 | Coverage | 90% of lines and branches | 99.5% and 97.9% | 99.5% and 97.9% | `signoff` coverage |
-| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | +4.5 ps | +7.7 ps | `signoff` slack |
-| Output budgets, SS | slack at least 0 | +21.8 ps | +19.3 ps | `signoff` slack |
-| Hold, func and shift, SS, TT and FF | slack at least 0 | +3.8 ps SS, +10.3 ps TT, +1.9 ps FF | +12.5 ps SS, +11.6 ps TT, +0.4 ps FF | `signoff` slack |
-| Clock slew at register pins, TT | at most 60 ps | 27.9 ps | 28.0 ps | `signoff` clocks |
-| Port-register skew | within 5% of the period (45.5 ps) of the mean | 39.2 ps (SS) | 41.7 ps (TT) | `signoff` clocks |
-| Data slew | at most 320 ps | 312.9 ps at FF | 319.8 ps at FF | `signoff` electrical |
+| Setup, core_clk 909 ps, SS, 5% OCV | slack at least 0 | +4.5 ps | +4.5 ps | `signoff` slack |
+| Output budgets, SS | slack at least 0 | +21.8 ps | +21.8 ps | `signoff` slack |
+| Hold, func and shift, SS, TT and FF | slack at least 0 | +3.8 ps SS, +10.3 ps TT, +1.9 ps FF | +3.8 ps SS, +10.3 ps TT, +1.9 ps FF | `signoff` slack |
+| Clock slew at register pins, TT | at most 60 ps | 27.9 ps | 27.9 ps | `signoff` clocks |
+| Port-register skew | within 5% of the period (45.5 ps) of the mean | 39.2 ps (SS) | 39.2 ps (SS) | `signoff` clocks |
+| Data slew | at most 320 ps | 312.9 ps at FF | 312.9 ps at FF | `signoff` electrical |
 | Routing rules on the database | none | passes | passes | `signoff` routing |
-| Static IR drop | at most 2.5% per rail | 1.07% | 1.00% | `signoff` ir |
+| Static IR drop | at most 2.5% per rail | 1.07% | 1.07% | `signoff` ir |
 | DRC | no class beyond a stock block's | passes in the sampled windows | passes in the sampled windows | `signoff` drc |
 | LVS (pins and nets, no device deck for ASAP7) | clean | passes | passes | `signoff` lvs |
 | Die area | at most 69,711 um2 | 69,710 um2 | 69,710 um2 | `signoff` goals |
-| Power, from the workload's activity | none | 152.6 mW (109.4 mW in the memories, an estimate) | 152.8 mW | `signoff` power |
-| SLVT share | at most 35% of instances | 6.0% | 5.2% | own check |
+| Power, from the workload's activity | none | 152.6 mW (109.4 mW in the memories, an estimate) | 152.6 mW (109.4 mW in the memories, an estimate) | `signoff` power |
+| SLVT share | at most 35% of instances without fill | 5.1% (6.0% of logic cells) | 5.1% (6.0% of logic cells) | own check |
 | Own checks (scan shift, reset X, SLVT, outline, withdrawn macro, clock-slew constraint) | pass | 6 of 6 | 6 of 6 | `make own-checks` |
-| Timing model against the block | no arc optimistic | none optimistic in 339,444 arcs at SS, TT and FF (margins 0.00 to 1.81 ps) | none optimistic in 339,444 arcs at SS, TT and FF | `make views` |
+| Timing model against the block | no arc optimistic | none optimistic in 339,444 arcs at SS, TT and FF (margins 0.00 to 1.81 ps) | none optimistic in 339,444 arcs at SS, TT and FF (margins 0.00 to 1.81 ps) | `make views` |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | SIGNOFF PASS, 28 checks, no pending row | `signoff run` |
 
 Paths that touch the memories are timed with the memories' typical-only
@@ -65,7 +62,7 @@ views, so those figures are estimates, as is the power of the memories.
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco-pins`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, the load moves on its failing paths, fill and final views, and the GDS. |
-| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. At 4 threads (8 for detailed routing) the stages to detailed routing took 62 minutes in run r30 and 75 in run r31, its four ECO rounds 2 hours and the load moves 35 to 50 minutes, and `make views` took 27 more on run r35b's layout. |
+| `make signoff` | Builds from a clean checkout to GDS, runs `signoff run signoff/forth_fec.toml`, then the own checks. At 4 threads (8 for detailed routing) run r37 took 4 hours 21 minutes: 67 minutes to detailed routing, 134 for the ECO's four rounds, 38 for the load moves, and 22 for the final stage, GDS, sign-off and the own checks. `make views` took 27 more on its layout. |
 | `make own-checks` | Scan shift through every chain of the final netlist, the four-state reset simulation, the SLVT share, the outline, the withdrawn macro and the clock-path slew constraint. |
 | `make test-checks`, `make test-own-checks` | Show that the project's own checks fail on bad inputs. |
 | `make model` | The Murphi protocol models (needs `rumur`, outside CI). |
@@ -92,7 +89,7 @@ last recorded run. Items that do not pass stand in `signoff/pending`.
 
 ## Status
 
-Closed, on release 1.5's layout (run r35b) unless said otherwise:
+Closed, on release 1.6's layout (run r37) unless said otherwise:
 
 - The RTL of every unit with its 18 macros. After the freeze at commit
   1010fa8 it changed at df6b7e0 and 4255fcc for five receive and transmit
@@ -102,8 +99,8 @@ Closed, on release 1.5's layout (run r35b) unless said otherwise:
   survivors, which change no port (see the bench guide). The `ring` run
   checks that every ACK covers at least `ACK_COALESCE` deliveries, at 4 and
   at 37; on a copy of the RTL whose `ACK_COALESCE` write drops bit 0 it
-  fails. Run r35b's gate-level simulation (24 of 24 on both netlists) ran
-  the bench before that check was added.
+  fails. Run r37's gate-level simulation ran this bench on both netlists
+  (24 of 24).
   The link and pipeline protocol models pass, the pipeline model now with
   the NAK limit at the verdict.
 - The outline at 53% utilization (323.136 x 215.730 um die), derived in the
@@ -125,20 +122,21 @@ Closed, on release 1.5's layout (run r35b) unless said otherwise:
   again. The final stage swaps to SLVT the driver of a pin over the slew
   limit and the leaf buffers of port registers more than 30 ps after the
   port registers' mean.
-- On run r35b's layout: sign-off passes every check (SIGNOFF PASS, 28
-  passed, no pending row). Setup +4.5 ps, hold in both modes at SS, TT and
-  FF (+1.9 ps at FF the least), the output budgets, data and clock slew, the
+- Sign-off: run r37, one `make signoff` from a clean checkout of 830c6ca
+  in a single folder, passes every check (SIGNOFF PASS, 28 passed, no
+  pending row), and its own checks pass 6 of 6. Setup +4.5 ps, hold in
+  both modes at SS, TT and FF (+1.9 ps at FF the least), the output budgets, data and clock slew, the
   port-register spread (39.2 ps against 45.45 ps), routing rules, DRC in
   the sampled windows, LVS, IR drop (1.07%), equivalence, gate-level
   simulation with the three latencies measured on the final netlist (6, 17
   and 4 cycles), power, the goals and the record. The constraints of both
   modes against the specification's port entries: sign-off's `sdc`,
   `constrained` and `exceptions` checks pass. `runs/signoff.csv` holds run
-  r35b's figures, and `signoff run --release` with them passed (28).
+  r37's figures, and `signoff run --release` with them passed (28).
 - The timing model's method: late and early Liberty files at SS, TT and
   FF, built from the block's own timing under the sign-off constraints.
-  `make views` on run r35b's layout (27 minutes) compared 339,444 arcs
-  with the block and found none optimistic (margins 0.00 to 1.81 ps), and
+  `make views` on run r37's layout (27 minutes) compared 339,444 arcs with
+  the block and found none optimistic (margins 0.00 to 1.81 ps), and
   `make test-views` shows the comparison failing on a
   model with one hold arc made 0.5 ps optimistic (run r30's views).
 - The correlation of the global route's estimate with the routed
@@ -153,19 +151,12 @@ Closed, on release 1.5's layout (run r35b) unless said otherwise:
 
 Open:
 
-- Release 1.5 is not one `make signoff` from a clean checkout in a single
-  folder. Its stages through detailed routing are run r34's, a clean
-  checkout of f1d2dc3, and the rest ran on a copy of that `build/`. Run
-  r36 repeated the ECO and the load moves of this flow from run r34's
-  routed database and gave the same databases byte for byte, but the final
-  stage and sign-off of a clean checkout of fc98814 were not run
-  (`runs/r35_eco_pins_repair.rst`).
 - Run r31, a clean checkout of b698a6c, stopped in its ECO. The router
   stopped on open guides (DRT-0218) in the first round, the fallback's
   global route of every net from the start left hold at -56.8 ps at FF, and
   the second round's incremental global route crashed (signal 11 in the
   router's pin access update). With the guides at pins (e7534a5) the first
-  round routed past the guide check. In runs r34 and r36 all four ECO
+  round routed past the guide check. In runs r34, r36 and r37 all four ECO
   rounds ran with neither the guide stop nor the crash.
 - The delay buffers that the load-move stage puts at a moved register's
   inputs are counted from the slack before the move less the clock's
@@ -179,7 +170,7 @@ Open:
   lay 10 ps later than that of sign-off's 1,006 in run r35.
 - Run r34's M2 corner spacing marker came from the load-move stage's
   routing, whose own report counted no violation. It was not diagnosed, and
-  run r35's routing of the same stage has none.
+  the routing of the same stage in runs r35 and r37 has none.
 - The ECO's hold check on a launch pull-in reads each output pin's worst
   setup and hold, which stands in for the endpoints behind it.
 - The model comparison times the models against the same block figures
@@ -204,8 +195,6 @@ Open:
   `window.sv`). Coverage lists these 6 lines and 12 branches as not
   reached, so a fault in them passes every run (bench guide, Lines the
   bench does not reach).
-- The bench with the ring run's ACK spacing check has not run on the
-  synthesized or final netlist.
 - The walk down the clock tree is written twice (`flow/cts.tcl`,
   `flow/clock_report.tcl`). Moving it into one procedure changes an input
   of the clock tree stage and every stage after it, so it waits for the
