@@ -58,7 +58,7 @@ views, so those figures are estimates, as is the power of the memories.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,460 s through `.ci/run` in a clean clone with an empty HOME at commit a99e5cd. |
+| `make ci` | The test command: protocol model tests, bench, mutants and coverage through `signoff`, side by side with the flow through placement, then the early sign-off check, the placed-design check and the tests of the project's own checks. It ends with a table of the parts and their times, and passed all eight parts in 1,034 s through `.ci/run` in a clean clone with an empty HOME at commit af2f2bc. |
 | `make setup` | Builds the release's memory set and the run-time libraries under `build/`, without the withdrawn 256x256 shape. |
 | `make synth`, `make place` | Synthesis and the stages up to placement, each saving its database under `build/flow/`. |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco-pins`, `make final`, `make gds` | The clock tree, global route, detailed route, the ECO on the routed database, the load moves on its failing paths, fill and final views, and the GDS. |
@@ -122,17 +122,18 @@ Closed, on release 1.6's layout (run r37) unless said otherwise:
   again. The final stage swaps to SLVT the driver of a pin over the slew
   limit and the leaf buffers of port registers more than 30 ps after the
   port registers' mean.
-- Sign-off: run r37, one `make signoff` from a clean checkout of 830c6ca
-  in a single folder, passes every check (SIGNOFF PASS, 28 passed, no
-  pending row), and its own checks pass 6 of 6. Setup +4.5 ps, hold in
-  both modes at SS, TT and FF (+1.9 ps at FF the least), the output budgets, data and clock slew, the
-  port-register spread (39.2 ps against 45.45 ps), routing rules, DRC in
-  the sampled windows, LVS, IR drop (1.07%), equivalence, gate-level
-  simulation with the three latencies measured on the final netlist (6, 17
-  and 4 cycles), power, the goals and the record. The constraints of both
-  modes against the specification's port entries: sign-off's `sdc`,
-  `constrained` and `exceptions` checks pass. `runs/signoff.csv` holds run
-  r37's figures, and `signoff run --release` with them passed (28).
+- Sign-off: run r37, one `make signoff` from a clean checkout of 830c6ca in
+  a single folder, passes every check (SIGNOFF PASS, 28 passed, no pending
+  row), and its own checks pass 6 of 6. Setup +4.5 ps, hold in both modes at
+  SS, TT and FF (+1.9 ps at FF the least), the output budgets, data and
+  clock slew, the port-register spread (39.2 ps against 45.45 ps), routing
+  rules, DRC in the sampled windows, LVS, IR drop (1.07%), equivalence,
+  gate-level simulation with the three latencies measured on the final
+  netlist (6, 17 and 4 cycles), power, the goals and the record. The
+  constraints of both modes against the specification's port entries:
+  sign-off's `sdc`, `constrained` and `exceptions` checks pass.
+  `runs/signoff.csv` holds run r37's figures, and `signoff run --release`
+  with them passed (28).
 - The timing model's method: late and early Liberty files at SS, TT and
   FF, built from the block's own timing under the sign-off constraints.
   `make views` on run r37's layout (27 minutes) compared 339,444 arcs with
@@ -144,7 +145,7 @@ Closed, on release 1.6's layout (run r37) unless said otherwise:
   offset over every endpoint (setup mean -0.3 and -0.1 ps, SD 14.4 and
   14.0 ps), and the estimate's clock about 30 ps later at SS.
 - CI passed all eight parts through `.ci/run` in a clean clone with an
-  empty HOME at commit a99e5cd, in 1,460 s (placement 1,349 s of it).
+  empty HOME at commit af2f2bc, in 1,034 s (placement 948 s of it).
 - No ECO patch or metal-change script of an earlier release is left over:
   the routed ECO, the load moves and both SLVT swaps are flow stages that
   `make` runs.
